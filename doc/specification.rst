@@ -1,0 +1,488 @@
+.. ============================================================================
+.. specification.rst
+.. Megrez-NLC block specification
+.. ============================================================================
+
+==========================================
+Megrez-NLC Nonlinearity Estimator
+==========================================
+
+1 Design
+========
+
+Megrez-NLC estimates the static and memory nonlinearity of a wideband
+receiver ADC in the background. It watches the raw ADC samples and the
+corrector's output, band-limits both to a monitored band that carries no
+signal, correlates the residual in that band with K basis terms and returns K
+coefficients to the corrector once per accumulation. The corrector lies
+outside the block, so the block is one half of a closed loop whose delay is
+part of this specification.
+
+One SystemVerilog RTL is hardened as one flat, logic-only block for two
+products. The number of terms K is the only sizing parameter. It is the top
+parameter ``TERMS`` of module ``megrez_nlc``, set by the define ``NLC_TERMS``
+in each level's design file and flow configuration, and may lie between 4
+and 12.
+
+The two products are listed in the following table.
+
+========== ============ ============ ==== ================= ========== ==========
+Level      Product      Kit          K    Core clock        Ring clock Shift clock
+========== ============ ============ ==== ================= ========== ==========
+nlc_asap7  8-ch RF SoC  asap7        10   943 ps, SS 0.63 V 10 ns      10 ns
+                                          100 C
+nlc_sg13g2 2-ch radar   ihp-sg13g2   6    5.71 ns, slow     20 ns      40 ns
+                                          1.08 V 125 C
+========== ============ ============ ==== ================= ========== ==========
+
+The planned sizes are about 46,000 cells on ASAP7 and 29,000 cells on IHP.
+K is set from the first synthesis to come nearest these figures (see the run
+table in ``runs/``).
+
+2 Ports
+=======
+
+A frame holds four consecutive samples. Lane 0 is the oldest sample of the
+frame and lane 3 the newest. The ports are listed in the following table.
+
+================ === ====== ======== ==================================================
+Port             Dir Width  Clock    Description
+================ === ====== ======== ==================================================
+clk              in  1               Core clock
+rst_n            in  1      async    Core reset, active low, synchronized inside
+s_raw_tvalid     in  1      clk      Raw frame valid
+s_raw_tdata      in  48     clk      Raw lane l at bits 12l+11 to 12l
+s_cor_tvalid     in  1      clk      Corrected frame valid
+s_cor_tdata      in  64     clk      Corrected lane l at bits 16l+15 to 16l
+m_coef_tvalid    out 1      clk      Coefficient strobe, one cycle per update
+m_coef_tdata     out 16K    clk      Coefficient k at bits 16k+15 to 16k
+ring_clk         in  1               Ring clock
+ring_rst_n       in  1      async    Ring reset, active low, synchronized inside
+ring_shift       in  1      ring_clk Shift the ring register one bit
+ring_capture     in  1      ring_clk Load readback and configuration into the ring
+ring_update      in  1      ring_clk Load the configuration from the ring register
+ring_sdi         in  1      ring_clk Serial data from the previous block
+ring_sdo         out 1      ring_clk Serial data to the next block, from a register
+scan_en          in  1               Scan shift enable
+scan_in          in  8               Scan chains 0 to 6 on clk, chain 7 on ring_clk
+scan_out         out 8               Scan chain outputs, tied low in the RTL
+================ === ====== ======== ==================================================
+
+Both streams are valid-only AXI4-Stream with no ready. The data path beside
+the block sends one frame per cycle. A raw frame leads its corrected frame by
+exactly six cycles: the raw frame presented in cycle t-6 and the corrected
+frame presented in cycle t form one frame pair, whatever their valid bits.
+
+All samples and coefficients are two's complement. Raw samples are 12 bits,
+corrected samples and coefficients 16 bits.
+
+3 Arithmetic
+============
+
+All arithmetic is two's complement. Every right shift is arithmetic, so a
+truncation rounds toward minus infinity. ``sat_n(x)`` limits x to the range of
+an n-bit signed number.
+
+3.1 Basis terms
+---------------
+
+Sample j of the raw stream gives ``u(j) = raw(j) >>> 4``, the top eight bits
+as a signed number in -128 to 127. Samples are numbered in stream order, so
+lane l of frame n is sample 4n + l. In the term table, ``u0 = u(j)``,
+``u1 = u(j-1)``, ``u2 = u(j-2)`` and ``u3 = u(j-3)``. For lane 0 the earlier
+samples are lanes 3, 2 and 1 of the previous frame.
+
+The table has twelve entries, and the first K are built. Each third-order
+term is a second-order product times one more sample, as the last column
+shows. The terms are listed in the following table.
+
+===== ========== ============== ===============
+Term  Expression Order          Built as
+===== ========== ============== ===============
+0     u0^2       2              u0 * u0
+1     u0^3       3              (u0^2) * u0
+2     u0 u1      2              u0 * u1
+3     u0^2 u1    3              (u0^2) * u1
+4     u0 u1^2    3              (u0 u1) * u1
+5     u0 u2      2              u0 * u2
+6     u0^2 u2    3              (u0^2) * u2
+7     u0 u1 u2   3              (u0 u1) * u2
+8     u0 u3      2              u0 * u3
+9     u0^2 u3    3              (u0^2) * u3
+10    u0 u2^2    3              (u0 u2) * u2
+11    u0 u3^2    3              (u0 u3) * u3
+===== ========== ============== ===============
+
+A second-order product is the full 16-bit signed product. A third-order
+product is the full 16-bit second-order product times an 8-bit sample, which
+fits in 22 bits. Each term is truncated to a 12-bit basis word:
+
+* second order: ``b = p2 >>> 4`` (bits 15 to 4 of the product),
+* third order: ``b = p3 >>> 10`` (bits 21 to 10 of the product).
+
+The second-order products u0^2, u0 u1, u0 u2 and u0 u3 are shared. A shared
+product is clocked whenever any term that reads it is enabled. At K = 10 the
+generator holds 16 second-order and 24 third-order multipliers, at K = 6
+twelve and twelve.
+
+3.2 Filters
+-----------
+
+All K+1 filters share four 6-bit signed taps h0 to h3, with h(7-i) = h(i).
+A filter gives one output per frame, from the window w0 to w7 of eight
+samples: w0 to w3 are lanes 0 to 3 of the previous frame and w4 to w7 are
+lanes 0 to 3 of the current frame. The output is
+
+``y = h0 (w7 + w0) + h1 (w6 + w1) + h2 (w5 + w2) + h3 (w4 + w3)``
+
+computed exactly. The widths are given in the following table.
+
+=============== ======== ======== =========== ==========
+Filter          Input    Pair sum Tap product Sum
+=============== ======== ======== =========== ==========
+Corrected       16 bits  17 bits  23 bits     25 bits
+Basis           12 bits  13 bits  19 bits     21 bits
+=============== ======== ======== =========== ==========
+
+The corrected filter gives the error word ``e = y >>> 7``, 18 bits signed
+(w = 18). Each basis filter k gives only the ternary sign of its output:
+``s(k) = +1`` for y > 0, ``-1`` for y < 0 and ``0`` for y = 0. A filtered term
+of exactly zero therefore contributes nothing to its correlator.
+
+3.3 Correlators
+---------------
+
+Each frame that is accumulated gives correlator k the product
+``x(k) = s(k) * e``, which is e, -e or 0. The first frame of an accumulation
+loads ``acc(k) = x(k)``. Every later frame sets
+``acc(k) = sat_32(acc(k) + x(k))``. Every correlator updates its 32-bit sum in
+every cycle in which a frame is accumulated, so the block takes one frame per
+cycle.
+
+3.4 Band power
+--------------
+
+The residual band power is accumulated beside the correlators from ``e^2``, in
+an unsigned sum of 2w + 14 = 50 bits that cannot overflow within 2^14 frames.
+The first frame of an accumulation loads the sum. At the end of an
+accumulation the reported power is ``min(sum >> m, 2^32 - 1)``, 32 bits
+unsigned. A status bit records that the minimum took the limit. The squarer
+and this sum are off the loop path.
+
+3.5 Update
+----------
+
+At the end of an accumulation the dump stage forms
+``d(k) = sat_16(acc(k) >>> step)`` and the coefficient stage forms
+
+``c'(k) = sat_16(l(k) + d(k))`` for an enabled term, and ``c'(k) = 0`` for a
+disabled one,
+
+where ``l(k) = c(k)`` for leak = 0 and ``l(k) = c(k) - (c(k) >>> leak)``
+otherwise. l(k) always fits in 16 bits. Because c(k) changes only at an
+update, l(k) is formed and registered between updates, and the coefficient
+stage holds one addition and the saturation.
+
+The dump and coefficient stages use the step, leak and term enables of the
+accumulation that is being closed. These fields change for the update path
+only after the closing coefficients are registered, so a configuration that
+is applied at the same boundary never scales the closing sum.
+
+The coefficients suit a corrector that subtracts the weighted sum of the
+basis terms. The reference corrector of the model and the testbench forms
+each corrected sample as
+
+``cor(j) = sat_16(16 raw(j) - ((sum over k of c(k) b(k, j)) >>> 10))``
+
+where b(k, j) is the basis word of term k for sample j. A positive
+correlation between the residual and a term therefore raises that term's
+coefficient. The reference corrector presents the corrected frame of a raw
+frame six cycles after it, and uses the coefficients that are on
+``m_coef_tdata`` in the cycle in which it presents that corrected frame. A
+disabled term contributes nothing because its coefficient is zero.
+
+4 Pipeline and loop latency
+===========================
+
+Cycle t is the clock edge on which the corrected frame of a pair is taken
+into its input register. The raw frame of the pair was taken six edges
+earlier. The stages are given in the following table.
+
+====== =============================== ====================================
+Edge   Corrected path                  Raw path
+====== =============================== ====================================
+t-6                                    R0 raw input and previous-frame register
+t-5                                    R1 second-order products, sample delays
+t-4                                    R2 third-order partial products
+t-3                                    R3 third-order sum, basis words
+t-2                                    R4 pre-add (current and previous frame)
+t-1                                    R5 tap products
+t      C0 corrected input and delay    R6 filter sum, ternary sign
+t+1    C1 pre-add                      sign delay
+t+2    C2 tap products                 sign delay
+t+3    C3 filter sum, error word       sign delay
+t+4    C4 error broadcast, frame count sign at the correlators
+t+5    C5 accumulate, band power in
+t+6    C6 dump
+t+7    C7 coefficient register, strobe
+====== =============================== ====================================
+
+The loop latency counts registers from the input pins to the output pins.
+The last frame of an accumulation is on the input pins in the cycle before
+edge t, and its coefficients and the strobe are on the output pins from edge
+t+7, so the latency is 8 cycles against the limit of 9. No stage may be added
+to the corrected path. Stages may be added to the raw path only at the cost
+of more sign delay registers, and to the band power path freely.
+
+The band power path runs beside C5 to C7 and may take more stages. Its mean
+is ready before the snapshot described in section 7 is loaded.
+
+5 Frame qualification and accumulation
+=======================================
+
+5.1 Qualified frames
+--------------------
+
+A frame pair is qualified only if every sample in its filter windows and
+basis history was valid: the corrected frames of cycles t and t-1 and the
+raw frames of cycles t-6, t-7 and t-8 all had their valid bit set. A gap
+therefore delays the end of an accumulation and never corrupts it. After a
+core reset no frame is qualified until this history has refilled, which
+takes three raw frames and two corrected frames.
+
+5.2 Accumulation count
+----------------------
+
+The frame count is kept at C4. A qualified frame that is not held out by the
+settle rule below is accumulated. An accumulation is exactly 2^m accumulated
+frames, m from 8 to 14. The first of them loads the sums, and the last one
+closes the accumulation: its dump follows at C6 and its coefficients and the
+strobe at C7. The next accumulated frame is the first of the next
+accumulation, so no frame is lost at a boundary. In steady state with no
+gaps the strobe therefore comes every 2^m cycles.
+
+5.3 Applying a configuration
+----------------------------
+
+The core holds three configurations: the pending one, delivered by the ring
+handshake; the one in force, used by the filters, the term enables and the
+frame count; and the closing one, used by the dump and coefficient stages.
+
+At the C4 edge that counts the last frame of an accumulation, the pending
+configuration becomes the one in force. At the C7 edge that registers the
+closing coefficients, the configuration in force becomes the closing one.
+
+If any field of the configuration in force changes at a boundary, the frames
+of the next S = 11 cycles at C4 are not accumulated, valid or not. S covers
+the raw path from R1 to the correlators, the previous-frame half of the
+filter window and one register stage for the replicated configuration, so
+every accumulated frame is computed entirely under one configuration from
+registers that were clocked throughout. If no field changes, no frame is held
+out.
+
+6 Register ring
+===============
+
+6.1 Commands
+------------
+
+The ring is a daisy chain through every instance, in the manner of a test
+data register. Each block holds a ring register of L = 17K + 81 bits (251 at
+K = 10, 183 at K = 6). The commands are sampled on the rising edge of
+``ring_clk`` as in the following table.
+
+======= ======= ====== ===================================================
+capture shift   update Result at the edge
+======= ======= ====== ===================================================
+1       x       x      Ring register loads the configuration and readback
+0       1       x      Ring register shifts one bit toward ring_sdo
+x       x       1      Configuration loads the write fields of the ring
+                       register as it was before the edge
+======= ======= ====== ===================================================
+
+Capture wins over shift. Update reads the ring register as it was before the
+edge, so capture with update loads the old configuration into the ring
+register while the configuration takes the old ring contents. A shift moves
+bit i+1 into bit i, ``ring_sdi`` into bit L-1, and bit 0 appears on
+``ring_sdo``, which is driven from a register.
+
+6.2 Fields
+----------
+
+The fields lie from bit 0, the first to leave on ``ring_sdo``, as in the
+following table.
+
+========= ============= ========== ================================================
+Field     Bits          Access     Meaning
+========= ============= ========== ================================================
+taps      23:0          write      h0 at 5:0, h1 at 11:6, h2 at 17:12, h3 at 23:18
+step      28:24         write      Step 2^-step, 0 to 31
+leak      32:29         write      Leakage 2^-leak, 0 for none
+frames    36:33         write      m; a value below 8 is taken as 8, above 14 as 14
+enable    36+K:37       write      Term k enabled at bit 37+k
+coef      36+17K:37+K   read       Coefficient k at bits 37+K+16k upward
+power     68+17K:37+17K read       Mean band power of the snapshot
+sequence  76+17K:69+17K read       Update count of the snapshot, modulo 256
+status    80+17K:77+17K read       See the following table
+========= ============= ========== ================================================
+
+Capture loads the write fields with the configuration as it is stored, so an
+out-of-range m reads back clamped. The status bits are listed in the
+following table.
+
+==== ====================================================================
+Bit  Meaning in the snapshot
+==== ====================================================================
+0    An enabled correlator saturated during the closed accumulation
+1    A coefficient saturated at this update
+2    The reported power took its 32-bit limit
+3    The closed accumulation ran under a configuration from the ring
+==== ====================================================================
+
+The defaults, after either reset, are taps 0, step 0, leak 0, m = 8 and every
+term disabled.
+
+7 Handshake and readback
+========================
+
+The core and the ring domain exchange data in one four-phase handshake, with
+``req`` from the core and ``ack`` from the ring side, each through a two-flop
+synchronizer.
+
+1. After a coefficient update, if no handshake is in progress, the core
+   loads the snapshot register (coefficients after the update, reported
+   power, sequence and status) and raises req.
+2. The ring side, seeing req high and ack low, copies the snapshot register
+   into its readback register and its configuration into the hold register,
+   and raises ack. The copy takes the configuration as it was before that
+   edge.
+3. The core, seeing ack high, takes the hold register into its pending
+   configuration and drops req.
+4. The ring side, seeing req low, drops ack. The core, seeing ack low, ends
+   the handshake.
+
+An update that comes while a handshake is in progress loads no snapshot, so
+the readback is then older, which the sequence field shows. The snapshot
+register changes only while the handshake is idle and the hold register only
+at step 2, so neither is reset. A slow or stopped ring clock only leaves the
+readback older and the pending configuration unchanged. At nominal clocks a
+handshake takes about 10 ring cycles (95 ns on ASAP7, 200 ns on IHP), well
+inside the shortest accumulation of 256 cycles.
+
+The first handshake after either reset loads a fresh snapshot. The minimum
+core reset length in section 8 makes sure that the ring side is idle, with
+its synchronizer flushed, when the core leaves reset, so no request from
+before the reset can be served afterwards.
+
+The ring clock period must not be shorter than the core clock period.
+
+8 Resets
+========
+
+Each reset is synchronized in its own domain by two flip-flops and then acts
+synchronously. The logic of a domain is in reset from the second rising edge
+at which its reset input is sampled low until the second rising edge at which
+it is sampled high, both included. Commands and frames presented at those
+edges are ignored. Every clock gate of the domain is opened while its reset
+is active, so the reset reaches every register.
+
+A core reset clears the valid history, the frame count, the correlator and
+power control, the coefficients, the configurations (to the defaults) and
+the core side of the handshake. The coefficient port shows zero with the
+strobe low, and frames are ignored until the history refills. A ring reset
+clears the ring register, the configuration, the readback register and the
+ring side of the handshake. The core then receives the default configuration
+at its next handshake.
+
+The minimum reset lengths are given in the following table. Both clocks must
+run during either reset.
+
+=========== ========================================== ===============================
+Reset       Minimum low time                           Covers
+=========== ========================================== ===============================
+rst_n       8 clk periods + 4 ring_clk periods         Synchronizer, gates, ring side of
+                                                       a handshake in flight, ack sync
+ring_rst_n  4 ring_clk periods + 4 clk periods         Synchronizer, gates, core's ack
+                                                       synchronizer
+=========== ========================================== ===============================
+
+The core reset must cover the ring side because a request from before the
+reset may still sit in the ring side's synchronizer. Held for four ring
+periods, req low reaches the ring side, which drops ack, and the core's ack
+synchronizer is flushed before the core leaves reset.
+
+9 Clocks, gating and modes
+==========================
+
+``clk`` and ``ring_clk`` are asynchronous to each other. The crossings are
+req and ack through ``nlc_sync``, the snapshot and hold registers as
+qualified data, and the two resets through ``nlc_reset_sync``.
+
+Clock gates (``nlc_clock_gate``) cut the clock to a disabled term's basis,
+filter and sign registers, to a disabled term's correlator except when a
+frame is accumulated, to the coefficient registers except at an update, and
+to the ring register except during shift and capture. A shared second-order
+product is gated by the OR of the enables of the terms that read it. Every
+gate is also opened by its domain's synchronized reset and by ``scan_en``.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both
+clocks run at the shift period. Every flip-flop is a scan flip-flop with
+synchronous reset. Chains 0 to 6 hold ``clk`` registers and chain 7 the
+``ring_clk`` registers, so no chain mixes clocks, and no chain ends on a
+synchronizer's first stage.
+
+10 Floorplan
+============
+
+The outline is a 2:1 rectangle with the long edge south, toward the data
+path. The core is sized so that the synthesized netlist, with every
+flip-flop counted at its scan cell's area, fills 58% of it.
+
+The stream and coefficient pins lie on the south edge in order of
+significance from the west end. At each significance s from 0 to 15 come the
+four corrected lanes of bit s, then the four raw lanes of bit s-4 (for s from
+4 to 15), then the K coefficients of bit s. ``s_raw_tvalid``,
+``s_cor_tvalid`` and ``m_coef_tvalid`` close the row at the east end. The
+ring, clock, reset and scan pins lie on the west edge.
+
+Bands run east to west, and x follows significance in every band. From the
+south edge they are placed as in the following table.
+
+==== ===========================================================
+Band Contents
+==== ===========================================================
+A    Port registers: stream inputs and coefficient registers
+B    Corrected filter, its delay line in slice rows
+C    Error broadcast, correlators, band power, dump
+D    K basis filters, one slice-row group each
+E    Basis generator and raw history
+West Ring register, configuration, handshake, reset synchronizers
+==== ===========================================================
+
+The filter delay lines, accumulators and coefficient registers are placed by
+script in slice rows that follow the pin order. After timing repair each lies
+within 2 um (ASAP7) or 10 um (IHP) of its scripted site.
+
+11 Power and clock
+==================
+
+On ASAP7 the rails are on M1 and M2, a sparse M5 and M6 mesh picks them up,
+and M8 and M9 straps are the block's supply pins. Signals use M2 to M7. On IHP
+the rails are on Metal1 and TopMetal1 straps are the supply pins. Signals use
+Metal2 to Metal5, and TopMetal2 is left to the chip. The static drop limits
+are 2% (ASAP7) and 3% (IHP) per rail.
+
+Each clock has one tree from its west-edge pin. The clock arrivals at the
+port registers of band A are held within 5% of the period or 30 ps (ASAP7),
+or 2% of the period or 300 ps (IHP), of the mean arrival at all ``clk``
+registers. ASAP7 uses LVT for flip-flops and the tree, with SLVT at most 32%
+of cells.
+
+12 Verification figures
+=======================
+
+The workload run of the testbench prints ``FIGURE frames_per_cycle``
+(accumulated frames over cycles in steady state, at least 1.0) and
+``FIGURE loop_latency_cycles`` (cycles from the last frame of an accumulation
+on the input pins to its coefficients on the output pins, 8 by design and at
+most 9).
