@@ -120,9 +120,10 @@ def case_workload(terms):
 
 
 def case_gaps(terms):
-    case = Case("gaps", terms, 6000, 12, True,
+    case = Case("gaps", terms, 6600, 12, True,
                 "bursts of invalid frames on the raw stream, then on the "
-                "corrected stream")
+                "corrected stream, then one on the last frame of an "
+                "accumulation on each")
     case.write(0, workload_config(terms))
     length = 1
     for start in range(700, 3100, 160):
@@ -133,6 +134,14 @@ def case_gaps(terms):
         for n in range(start, start + length):
             case.cor_valid[n] = 0
         length = length % 9 + 1
+
+    # Single gaps aimed at the pair that would close an accumulation
+    core = case.simulate()
+    last = next(snap.last for snap in core.snapshots if snap.last > 5800)
+    case.cor_valid[last] = 0
+    core = case.simulate()
+    last = next(snap.last for snap in core.snapshots if snap.last > last + 64)
+    case.raw_valid[last - 6] = 0
     case.scramble()
     return case
 
