@@ -18,7 +18,7 @@ from nlc_model import Config, Ring
 RESET_CYCLES = 24
 WINDOW_DELAY = 128
 RING_PERIOD = 4
-WORKLOAD_STEP = 4
+WORKLOAD_STEP = model.WORKLOAD_STEP
 
 
 # ----------------------------------------------------------------------------

@@ -370,9 +370,9 @@ class Corrector:
 # ADC model
 # ----------------------------------------------------------------------------
 
-# The signal occupies 0.37 to 0.46 of the sample rate. Second-order sum
-# products alias to 0.08 to 0.26 and third-order products spread from 0.11
-# to 0.38, so the monitored band around 0.17 holds distortion and no signal.
+# Five tones from 0.41 to 0.50 of the sample rate. Second-order products
+# alias to 0.01 to 0.18 and third-order products spread from 0.23 upward, so
+# the monitored band around 0.18 holds distortion and no signal.
 SIGNAL_TONES = (0.4093, 0.4652, 0.4761, 0.4868, 0.4955)
 SIGNAL_AMPLITUDE = 0.18
 NOISE_RMS = 0.35 / 2048
@@ -384,13 +384,13 @@ ADC_A3 = -0.040
 ADC_B1 = 0.020
 ADC_B2 = 0.030
 
-# Taps h0..h3 = 10, 20, 2, -32. They sum to zero, so DC (large in every
-# even-order term) is rejected exactly, the response peaks near 0.17 of the
-# sample rate with a gain of 107, and from 0.36 to 0.5 it stays below 1.4,
-# about 38 dB down, where the signal lies. They came from a search over all
-# 6-bit tap sets with a zero sum for the best ratio of the weakest gain in
-# 0.14 to 0.26 to the strongest in 0.35 to 0.5.
+# The taps sum to zero, so DC, large in every even-order term, is rejected
+# exactly. The gain peaks at 84 near 0.18 of the sample rate and stays below
+# 0.27 from 0.40 to 0.50, where the signal lies. The set came from a search
+# over all 6-bit taps with a zero sum for the best ratio of the weakest gain
+# from 0.14 to 0.24 to the strongest from 0.40 to 0.50.
 WORKLOAD_TAPS = (6, 16, 4, -26)
+WORKLOAD_STEP = 4
 
 
 def adc_samples(count, seed):
@@ -517,6 +517,7 @@ def phase_margin(lam, delta, keep):
         value = lam * ((1 - delta) * z + delta * z * z) / (1 - keep * z)
         if abs(value) <= 1:
             best = 180 + math.degrees(numpy.angle(value))
+            best = best - 360 if best > 180 else best
             break
     return best
 
@@ -544,11 +545,8 @@ def margin(eigenvalues, leak, m, latency):
 # Command line
 # ----------------------------------------------------------------------------
 
-WORKLOAD_STEP = {6: 4, 10: 4}
-
-
 def command_margin(arguments):
-    step = WORKLOAD_STEP.get(arguments.terms, 4)
+    step = arguments.step
     eigenvalues = loop_eigenvalues(arguments.terms, step, 8)
     print(f"terms {arguments.terms}  taps {WORKLOAD_TAPS}  step {step}  "
           f"leak 0  m 8")
@@ -557,24 +555,31 @@ def command_margin(arguments):
     if min(lam.real for lam in eigenvalues) <= 0:
         print("unstable: an eigenvalue has no positive real part")
         return 1
+    stable = True
     for latency in (8, 9, 256):
         figures = margin(eigenvalues, 0, 8, latency)
         gm = figures["gain_margin"]
+        stable = stable and (latency > 9 or gm > 1)
+        phase = figures["phase_margin"]
+        phase = "none" if phase is None else f"{phase:.1f} deg"
         print(f"latency {latency:3d}  delta {figures['delta']:.4f}  "
               f"gain margin {gm:.2f} ({20 * math.log10(gm):.1f} dB)  "
-              f"phase margin {figures['phase_margin']:.1f} deg  "
-              f"pole radius {max(figures['radius'][:1]):.3f} fastest "
-              f"{max(figures['radius']):.5f} slowest")
-    return 0
+              f"phase margin {phase}  "
+              f"pole radius {figures['radius'][0]:.3f} largest "
+              f"{max(figures['radius']):.5f} smallest")
+    if not stable:
+        print("unstable at the specified latency")
+    return 0 if stable else 1
 
 
 def command_workload(arguments):
-    step = WORKLOAD_STEP.get(arguments.terms, 3)
+    step = arguments.step
     core, _, _ = workload(arguments.terms, arguments.cycles, step)
     for snap in core.snapshots:
         coef = " ".join(f"{c:6d}" for c in snap.coef)
         print(f"{snap.sequence:3d} {snap.strobe:7d} {snap.power:10d} "
               f"{snap.status:x}  {coef}")
+    return 0
 
 
 def command_response(arguments):
@@ -583,6 +588,7 @@ def command_response(arguments):
         gain = sum(WORKLOAD_TAPS[i] * 2 * math.cos(2 * math.pi * f * (3.5 - i))
                    for i in range(4))
         print(f"{f:.2f} {gain:8.2f}")
+    return 0
 
 
 def main():
@@ -590,9 +596,11 @@ def main():
     parser.add_argument("command", choices=("margin", "workload", "response"))
     parser.add_argument("--terms", type=int, default=10)
     parser.add_argument("--cycles", type=int, default=8192)
+    parser.add_argument("--step", type=int, default=WORKLOAD_STEP)
     arguments = parser.parse_args()
-    {"margin": command_margin, "workload": command_workload,
-     "response": command_response}[arguments.command](arguments)
+    commands = {"margin": command_margin, "workload": command_workload,
+                "response": command_response}
+    return commands[arguments.command](arguments)
 
 
 if __name__ == "__main__":
