@@ -155,7 +155,9 @@ of exactly zero therefore contributes nothing to its correlator.
 Each frame that is accumulated gives correlator k the product
 ``x(k) = s(k) * e``, which is e, -e or 0. The first frame of an accumulation
 loads ``acc(k) = x(k)``. Every later frame sets
-``acc(k) = sat_32(acc(k) + x(k))``. Every correlator updates its 32-bit sum in
+``acc(k) = sat_32(acc(k) + x(k))``. Since ``|e| <= 2^16`` and an accumulation
+holds at most 2^14 frames, a sum stays within 2^30 and the saturation is a
+guard that in-range operation never reaches. Every correlator updates its 32-bit sum in
 every cycle in which a frame is accumulated, so the block takes one frame per
 cycle.
 
@@ -204,9 +206,10 @@ disabled term contributes nothing because its coefficient is zero.
 4 Pipeline and loop latency
 ===========================
 
-Cycle t is the clock edge on which the corrected frame of a pair is taken
-into its input register. The raw frame of the pair was taken six edges
-earlier. The stages are given in the following table.
+Edge t is the rising clock edge on which the corrected frame of a pair is
+taken into its input register, at the end of cycle t, the clock period in
+which the frame is on the pins. The raw frame of the pair was taken six
+edges earlier. The stages are given in the following table.
 
 ====== =============================== ====================================
 Edge   Corrected path                  Raw path
@@ -272,6 +275,12 @@ At the C4 edge that counts the last frame of an accumulation, the pending
 configuration becomes the one in force. At the C7 edge that registers the
 closing coefficients, the configuration in force becomes the closing one.
 
+A configuration written to the ring therefore reaches the core at the
+handshake after the next update and is in force from the end of the
+accumulation after that, so it takes effect from the second boundary after
+the first update that follows the write. After a core reset, the first two
+accumulations run on the defaults.
+
 If any field of the configuration in force changes at a boundary, the frames
 of the next S = 11 cycles at C4 are not accumulated, valid or not. S covers
 the raw path from R1 to the correlators, the previous-frame half of the
@@ -334,7 +343,7 @@ following table.
 Bit  Meaning in the snapshot
 ==== ====================================================================
 0    An enabled correlator saturated during the closed accumulation
-1    A coefficient saturated at this update
+1    The coefficient stage saturated a coefficient at this update
 2    The reported power took its 32-bit limit
 3    The closed accumulation ran under a configuration from the ring
 ==== ====================================================================
@@ -395,7 +404,7 @@ ring side of the handshake. The core then receives the default configuration
 at its next handshake.
 
 The minimum reset lengths are given in the following table. Both clocks must
-run during either reset.
+run during either reset. A shorter reset has no defined outcome.
 
 =========== ========================================== ===============================
 Reset       Minimum low time                           Covers
@@ -419,9 +428,10 @@ req and ack through ``nlc_sync``, the snapshot and hold registers as
 qualified data, and the two resets through ``nlc_reset_sync``.
 
 Clock gates (``nlc_clock_gate``) cut the clock to a disabled term's basis,
-filter and sign registers, to a disabled term's correlator except when a
-frame is accumulated, to the coefficient registers except at an update, and
-to the ring register except during shift and capture. A shared second-order
+filter and sign registers, to each correlator except when a frame is
+accumulated for an accumulation in which its term is enabled, to the
+coefficient registers except at an update, and to the ring register except
+during shift and capture. A shared second-order
 product is gated by the OR of the enables of the terms that read it. Every
 gate is also opened by its domain's synchronized reset and by ``scan_en``.
 
