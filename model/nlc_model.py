@@ -426,31 +426,46 @@ def pack_cor(lanes):
     return [sample & 0xFFFF for sample in lanes]
 
 
+class Loop:
+    """Core and reference corrector stepped one cycle at a time.
+
+    With cor_frames None the corrector closes the loop from the coefficients
+    on the pins, otherwise cor_frames[n] is driven in cycle n.
+    """
+
+    def __init__(self, terms, ring=None, cor_frames=None):
+        self.terms = terms
+        self.core = Core(terms, ring)
+        self.corrector = Corrector(terms)
+        self.closed = cor_frames is None
+        self.cor_frames = [] if self.closed else cor_frames
+        self.raw_frames = []
+        self.outputs = []
+
+    def step(self, raw_lanes, raw_valid, cor_valid, rst_n):
+        n = len(self.outputs)
+        pins = self.core.pins()
+        self.outputs.append(pins)
+        self.raw_frames.append(raw_lanes)
+        if self.closed:
+            coef = pins[1] if pins is not None else [0] * self.terms
+            source = self.raw_frames[n - 6] if n >= 6 else [0] * LANES
+            self.cor_frames.append(self.corrector.frame(source, coef))
+        self.core.clock(raw_valid, pack_raw(raw_lanes), cor_valid,
+                        pack_cor(self.cor_frames[n]), rst_n)
+
+
 def run(terms, raw_frames, raw_valid, cor_valid, rst_n, ring=None,
         cor_frames=None):
     """Run the core cycle by cycle.
 
-    With cor_frames None the reference corrector closes the loop from the
-    coefficients on the pins. Returns (core, cor_frames, outputs), where
-    outputs[n] is the pins of cycle n or None where undefined.
+    Returns (core, cor_frames, outputs), where outputs[n] is the pins of
+    cycle n or None where undefined.
     """
-    core = Core(terms, ring)
-    corrector = Corrector(terms)
-    closed = cor_frames is None
-    if closed:
-        cor_frames = []
-    outputs = []
-    zero = [0] * terms
+    loop = Loop(terms, ring, cor_frames)
     for n in range(len(raw_frames)):
-        pins = core.pins()
-        outputs.append(pins)
-        if closed:
-            coef = pins[1] if pins is not None else zero
-            source = raw_frames[n - 6] if n >= 6 else [0] * LANES
-            cor_frames.append(corrector.frame(source, coef))
-        core.clock(raw_valid[n], pack_raw(raw_frames[n]), cor_valid[n],
-                   pack_cor(cor_frames[n]), rst_n[n])
-    return core, cor_frames, outputs
+        loop.step(raw_frames[n], raw_valid[n], cor_valid[n], rst_n[n])
+    return loop.core, loop.cor_frames, loop.outputs
 
 
 def workload_config(terms, step):
