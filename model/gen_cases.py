@@ -15,10 +15,48 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import nlc_model as model
 from nlc_model import Config, Ring
 
-RESET_CYCLES = 24
-WINDOW_DELAY = 128
-RING_PERIOD = 4
 WORKLOAD_STEP = model.WORKLOAD_STEP
+
+# reset_slow ring period over nominal
+SLOW_FACTOR = 3
+
+# Cycles added to the minimum core reset
+RESET_MARGIN = 2
+
+# A write is in force after two more updates, and three run under it
+TAIL_UPDATES = 5
+
+
+# ----------------------------------------------------------------------------
+# Ring timing
+# ----------------------------------------------------------------------------
+
+def ring_ratio(clock_period, ring_period):
+    """Ring period in whole clk periods, rounded up."""
+    return math.ceil(round(ring_period / clock_period, 6))
+
+
+class Timing:
+    """Cycle counts for a ring period of at most `ratio` clk periods."""
+
+    def __init__(self, terms, ratio):
+        self.ratio = ratio
+        self.core_reset = 8 + 4 * ratio + RESET_MARGIN
+        self.ring_reset = 4 * ratio + 4
+
+        # The copy of a handshake comes at most 3 ring periods after req,
+        # which rises within two cycles of the strobe.
+        self.window_delay = max(128, 16 + 4 * ratio)
+        self.window_length = max(32, 3 * ratio)
+        self.handshake = 10 + 6 * ratio
+
+        # A full shift after the previous update, or after a ring reset and
+        # the three ring edges its synchronizer takes to let go
+        ring = model.ring_length(terms)
+        self.spacing = {
+            "write": (ring + 1) * ratio + self.window_length,
+            "reset": (ring + 8) * ratio + self.window_length + 4,
+        }
 
 
 # ----------------------------------------------------------------------------
@@ -26,9 +64,11 @@ WORKLOAD_STEP = model.WORKLOAD_STEP
 # ----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name, terms, cycles, seed, closed, description):
+    def __init__(self, name, terms, timing, cycles, seed, closed,
+                 description):
         self.name = name
         self.terms = terms
+        self.timing = timing
         self.cycles = cycles
         self.closed = closed
         self.description = description
@@ -36,7 +76,8 @@ class Case:
         self.raw = model.adc_frames(cycles, seed)
         self.raw_valid = [1] * cycles
         self.cor_valid = [1] * cycles
-        self.rst_n = [0] * RESET_CYCLES + [1] * (cycles - RESET_CYCLES)
+        low = timing.core_reset
+        self.rst_n = [0] * low + [1] * (cycles - low)
         self.cor = None
         self.events = []
 
@@ -46,7 +87,8 @@ class Case:
     def ring_reset(self, strobe):
         self.events.append((strobe, "reset", None))
 
-    def reset(self, start, length=RESET_CYCLES):
+    def reset(self, start, length=None):
+        length = length or self.timing.core_reset
         for n in range(start, min(self.cycles, start + length)):
             self.rst_n[n] = 0
 
@@ -72,6 +114,19 @@ class Case:
         self.core = core
         self.outputs = outputs
         return core
+
+    def trim(self, updates):
+        # End once the handshake of update `updates` is over
+        core = self.simulate()
+        if len(core.snapshots) < updates:
+            raise SystemExit(f"{self.name}: {len(core.snapshots)} updates in "
+                             f"{self.cycles} cycles, {updates} wanted")
+        end = core.snapshots[updates - 1].strobe + self.timing.handshake + 16
+        self.cycles = end
+        for name in ("raw", "raw_valid", "cor_valid", "rst_n"):
+            setattr(self, name, getattr(self, name)[:end])
+        if not self.closed:
+            self.cor = self.cor[:end]
 
 
 # ----------------------------------------------------------------------------
@@ -108,19 +163,32 @@ def strobe_cycles(core):
     return [snap.strobe for snap in core.snapshots]
 
 
+def next_event(case, after):
+    """First strobe index whose event window lies a full event spacing after
+    the window of the event at strobe `after`."""
+    kind = next(kind for index, kind, _ in case.events if index == after)
+    spacing = case.timing.spacing[kind]
+    strobes = strobe_cycles(case.simulate())
+    for index in range(after + 1, len(strobes) + 1):
+        if strobes[index - 1] - strobes[after - 1] >= spacing:
+            return index
+    raise SystemExit(f"{case.name}: no strobe {spacing} cycles after strobe "
+                     f"{after} in {case.cycles} cycles")
+
+
 # ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
-def case_workload(terms):
-    case = Case("workload", terms, 7400, 11, True,
+def case_workload(terms, timing):
+    case = Case("workload", terms, timing, 7400, 11, True,
                 "closed loop on the ADC model, no gaps")
     case.write(0, workload_config(terms))
     return case
 
 
-def case_gaps(terms):
-    case = Case("gaps", terms, 6600, 12, True,
+def case_gaps(terms, timing):
+    case = Case("gaps", terms, timing, 6600, 12, True,
                 "bursts of invalid frames on the raw stream, then on the "
                 "corrected stream, then one on the last frame of an "
                 "accumulation on each")
@@ -146,58 +214,73 @@ def case_gaps(terms):
     return case
 
 
-def case_valids(terms):
-    case = Case("valids", terms, 5000, 13, True,
+def case_valids(terms, timing):
+    case = Case("valids", terms, timing, 5000, 13, True,
                 "random independent raw and corrected valid bits")
     case.write(0, workload_config(terms))
-    for n in range(RESET_CYCLES, case.cycles):
+    for n in range(timing.core_reset, case.cycles):
         case.raw_valid[n] = int(case.random.random() < 0.9)
         case.cor_valid[n] = int(case.random.random() < 0.9)
     case.scramble()
     return case
 
 
-def case_cfg_mid(terms):
-    case = Case("cfg_mid", terms, 4600, 14, True,
+def case_cfg_mid(terms, timing):
+    cycles = 4000 + 2 * timing.spacing["write"]
+    case = Case("cfg_mid", terms, timing, cycles, 14, True,
                 "taps and enables changed by writes in mid-accumulation")
     even = sum(1 << k for k in range(0, terms, 2))
     case.write(0, workload_config(terms))
     case.write(4, workload_config(terms, taps=(3, 8, 2, -13), enable=even))
-    case.write(9, workload_config(terms, taps=(7, 18, 4, -29)))
+    last = next_event(case, 4)
+    case.write(last, workload_config(terms, taps=(7, 18, 4, -29)))
+    case.trim(last + TAIL_UPDATES)
     return case
 
 
-def case_cfg_boundary(terms):
-    case = Case("cfg_boundary", terms, 5400, 15, False,
+def case_cfg_boundary(terms, timing):
+    cycles = 5000 + 2 * timing.spacing["write"]
+    case = Case("cfg_boundary", terms, timing, cycles, 15, False,
                 "step, leak and m changed at a boundary, open loop")
     open_loop(case)
     case.write(0, workload_config(terms, step=3))
     case.write(4, workload_config(terms, step=5, leak=2, frames=9))
-    case.write(9, workload_config(terms, step=1, leak=4, frames=8))
+    last = next_event(case, 4)
+    case.write(last, workload_config(terms, step=1, leak=4, frames=8))
+    case.trim(last + TAIL_UPDATES)
     return case
 
 
-def case_cfg_twice(terms):
-    case = Case("cfg_twice", terms, 8200, 16, True,
-                "configuration changed at two boundaries in a row")
-    case.write(0, workload_config(terms, step=WORKLOAD_STEP + 3, frames=11))
-    case.write(3, workload_config(terms, taps=(5, 13, 3, -21),
+def case_cfg_twice(terms, timing):
+    # The accumulation between the two writes must outlast a full shift, so
+    # m is raised for it and the step with it to keep the loop gain.
+    shift = timing.spacing["write"] - model.HOLD_FRAMES
+    frames = max(9, math.ceil(math.log2(shift)))
+    case = Case("cfg_twice", terms, timing, 3000 + 3 * (1 << frames), 16,
+                True, "configuration changed at two boundaries in a row")
+    case.write(0, workload_config(terms, step=WORKLOAD_STEP + frames - 8,
+                                  frames=frames))
+    case.write(2, workload_config(terms, taps=(5, 13, 3, -21),
                                   enable=all_terms(terms) & ~2))
-    case.write(4, workload_config(terms, taps=(7, 18, 4, -29), leak=6))
+    case.write(3, workload_config(terms, taps=(7, 18, 4, -29), leak=6))
+    case.trim(3 + TAIL_UPDATES)
     return case
 
 
-def case_cfg_same(terms):
-    case = Case("cfg_same", terms, 3300, 17, True,
+def case_cfg_same(terms, timing):
+    cycles = 3000 + 2 * timing.spacing["write"]
+    case = Case("cfg_same", terms, timing, cycles, 17, True,
                 "rewrites of the configuration in force, m given as 3 and 0")
     case.write(0, workload_config(terms, frames=3))
     case.write(3, workload_config(terms, frames=8))
-    case.write(8, workload_config(terms, frames=0))
+    last = next_event(case, 3)
+    case.write(last, workload_config(terms, frames=0))
+    case.trim(last + TAIL_UPDATES)
     return case
 
 
-def case_m8_m14(terms):
-    case = Case("m8_m14", terms, 17300, 18, False,
+def case_m8_m14(terms, timing):
+    case = Case("m8_m14", terms, timing, 17300, 18, False,
                 "the same error level at m = 8 and m = 14, open loop")
 
     def interferer(j):
@@ -209,8 +292,8 @@ def case_m8_m14(terms):
     return case
 
 
-def case_saturation(terms):
-    case = Case("saturation", terms, 3700, 19, False,
+def case_saturation(terms, timing):
+    case = Case("saturation", terms, timing, 3700, 19, False,
                 "full-scale error, power limit and saturation of both signs")
     open_loop(case)
     for n in range(case.cycles):
@@ -226,17 +309,22 @@ def case_saturation(terms):
     return case
 
 
-def case_terms_alone(terms):
-    cycles = 24 + 256 * (5 * terms + 3) + 64
-    case = Case("terms_alone", terms, cycles, 20, True,
+def case_terms_alone(terms, timing):
+    cycles = 3000 + (terms - 1) * (timing.spacing["write"] + 300)
+    case = Case("terms_alone", terms, timing, cycles, 20, True,
                 "every term enabled alone in turn")
-    for k in range(terms):
-        case.write(5 * k, workload_config(terms, enable=1 << k))
+    case.write(0, workload_config(terms, enable=1))
+    index = 1
+    for k in range(1, terms):
+        if k > 1:
+            index = next_event(case, index)
+        case.write(index, workload_config(terms, enable=1 << k))
+    case.trim(index + TAIL_UPDATES)
     return case
 
 
-def case_enable_late(terms):
-    case = Case("enable_late", terms, 3900, 21, True,
+def case_enable_late(terms, timing):
+    case = Case("enable_late", terms, timing, 3900, 21, True,
                 "term 3 enabled from the reset state, another in mid-run")
     case.write(0, workload_config(terms, enable=1 << 3))
     second = 7 if terms > 7 else terms - 1
@@ -245,44 +333,93 @@ def case_enable_late(terms):
 
 
 # Offsets from the C4 edge that counts the last frame to the first edge at
-# which the reset acts, and the reset lengths.
-RESET_PLAN = ((0, 24), (1, 24), (2, 24), (3, 40), (4, 24), (9, 24))
+# which the reset acts, and the cycles added to the minimum reset length.
+RESET_PLAN = ((0, 0), (1, 0), (2, 0), (3, 16), (4, 0), (9, 0))
 
 
-def case_reset_mid(terms):
-    cycles = 11400
-    case = Case("reset_mid", terms, cycles, 22, True,
+def case_reset_mid(terms, timing):
+    cycles = 11000 + 8 * timing.core_reset + timing.spacing["reset"]
+    case = Case("reset_mid", terms, timing, cycles, 22, True,
                 "core resets around an update and a ring reset in mid-run")
     case.write(0, workload_config(terms))
 
     # Core resets, each aimed at the fourth update after the previous one
     target = 4
-    for offset, length in RESET_PLAN:
+    for offset, extra in RESET_PLAN:
         core = case.simulate()
         last_edge = core.snapshots[target - 1].strobe - 4
-        case.reset(last_edge + offset - 1, length)
+        case.reset(last_edge + offset - 1, timing.core_reset + extra)
         target += 4
 
     # Ring reset, a core reset inside its window, then the write back
     core = case.simulate()
     ring_strobe = target - 1
     case.ring_reset(ring_strobe)
-    window = core.snapshots[ring_strobe - 1].strobe + WINDOW_DELAY
-    case.reset(window + 16, RESET_CYCLES)
-    case.write(ring_strobe + 5, workload_config(terms))
+    window = core.snapshots[ring_strobe - 1].strobe + timing.window_delay
+    case.reset(window + 16)
+    last = next_event(case, ring_strobe)
+    case.write(last, workload_config(terms))
+    case.trim(last + TAIL_UPDATES)
+    return case
+
+
+def sweep_offsets(timing):
+    """First reset edges after the strobe cycle, up to the end of the
+    handshake: every cycle on a ring of up to 16 clk periods, else the first
+    four cycles and then a third of the ring period apart."""
+    if timing.ratio <= 16:
+        return list(range(timing.handshake + 1))
+    step = timing.ratio // 3
+    offsets = list(range(4)) + list(range(4, timing.handshake, step))
+    return offsets + [timing.handshake]
+
+
+def case_reset_slow(terms, timing):
+    offsets = sweep_offsets(timing)
+    cycles = 2000 + len(offsets) * (timing.core_reset + timing.handshake + 400)
+    case = Case("reset_slow", terms, timing, cycles, 23, True,
+                "core resets of the minimum length at every phase of a "
+                "handshake on a slow ring clock")
+    case.write(0, workload_config(terms))
+
+    # One pass. Each reset is aimed at the handshake of the first update
+    # after the previous reset, the first one at update 3, which carries
+    # coefficients under the written configuration. A dump on edge n means
+    # the update on edge n + 1 and the strobe in cycle n + 2.
+    loop = model.Loop(terms, Ring(terms, case.events))
+    target = 3
+    pending = list(offsets)
+    for n in range(case.cycles):
+        loop.step(case.raw[n], case.raw_valid[n], case.cor_valid[n],
+                  case.rst_n[n])
+        core = loop.core
+        if (pending and core.c6 is not None
+                and len(core.snapshots) == target - 1):
+            case.reset(n + 1 + pending.pop(0))
+            target += 1
+    if pending:
+        raise SystemExit(f"reset_slow: {len(pending)} resets did not fit in "
+                         f"{case.cycles} cycles")
+    case.trim(target + 3)
     return case
 
 
 CASES = (case_workload, case_gaps, case_valids, case_cfg_mid,
          case_cfg_boundary, case_cfg_twice, case_cfg_same, case_m8_m14,
          case_saturation, case_terms_alone, case_enable_late, case_reset_mid)
+SLOW_CASES = (case_reset_slow,)
 
 
 # ----------------------------------------------------------------------------
 # Checks on the ring schedule
 # ----------------------------------------------------------------------------
 
+def reset_between(case, first, last):
+    return any(not case.rst_n[n] for n in range(max(0, first), last))
+
+
 def event_windows(case):
+    timing = case.timing
     strobes = strobe_cycles(case.core)
     windows = []
     for index, kind, config in case.events:
@@ -292,18 +429,44 @@ def event_windows(case):
         if index + 1 > len(strobes):
             raise SystemExit(f"{case.name}: no strobe {index + 1} after the "
                              f"event at strobe {index}")
-        windows.append(strobes[index - 1] + WINDOW_DELAY)
-    spacing = RING_PERIOD * model.ring_length(case.terms) + WINDOW_DELAY
-    later = [w for (index, _, _), w in zip(case.events, windows) if index]
-    for before, after in zip(later, later[1:]):
-        if after - before < spacing:
+        windows.append(strobes[index - 1] + timing.window_delay)
+    later = [(kind, w) for (index, kind, _), w in zip(case.events, windows)
+             if index]
+    for (kind, before), (_, after) in zip(later, later[1:]):
+        if after - before < timing.spacing[kind]:
             raise SystemExit(f"{case.name}: ring events at cycles {before} "
-                             f"and {after} are closer than {spacing}")
+                             f"and {after} are closer than "
+                             f"{timing.spacing[kind]}")
     for (index, _, _), w in zip(case.events, windows):
-        if index and strobes[index] < w + 64 + RING_PERIOD * 8:
+        if index and strobes[index] < w + timing.window_length:
             raise SystemExit(f"{case.name}: strobe {index + 1} falls inside "
                              f"the window of the event at strobe {index}")
     return windows
+
+
+def check_handshakes(case, windows):
+    """Refuse a case in which a handshake may still run at the boundary that
+    takes its configuration, since the model loads it at the strobe."""
+    timing = case.timing
+    strobes = strobe_cycles(case.core)
+    starts = list(strobes)
+
+    # A ring reset holds off the next copy until its synchronizer lets go
+    for (index, kind, _), window in zip(case.events, windows):
+        if kind == "reset" and index < len(strobes):
+            release = (window + timing.window_length + timing.ring_reset
+                       + 2 * timing.ratio)
+            starts[index] = max(starts[index], release)
+
+    for j in range(len(strobes) - 1):
+        boundary = strobes[j + 1] - 4
+        if reset_between(case, strobes[j] - 8, strobes[j + 1]):
+            continue
+        if starts[j] + timing.handshake >= boundary:
+            raise SystemExit(f"{case.name}: the handshake of update {j + 1} "
+                             f"from cycle {starts[j]} may last until "
+                             f"{starts[j] + timing.handshake}, past the "
+                             f"boundary at {boundary}")
 
 
 # ----------------------------------------------------------------------------
@@ -314,7 +477,8 @@ def header(command, case, what):
     return (f"// Generated by model/gen_cases.py from the reference model, "
             f"do not edit\n"
             f"// {command}\n"
-            f"// {case.name} (K = {case.terms}): {case.description}\n"
+            f"// {case.name} (K = {case.terms}, ring period up to "
+            f"{case.timing.ratio} clk periods): {case.description}\n"
             f"// {what}\n")
 
 
@@ -354,6 +518,7 @@ def snapshot_word(terms, snap):
 def write_case(case, directory, command):
     terms = case.terms
     windows = event_windows(case)
+    check_handshakes(case, windows)
     out_digits = 4 * terms + 1
     snap_digits = 4 * terms + 35
     path = os.path.join(directory, case.name)
@@ -390,35 +555,50 @@ def write_case(case, directory, command):
             stream.write(f"{word:0{snap_digits}x}\n")
 
     return (case.name, case.cycles, len(case.core.snapshots),
-            len(case.events), int(case.closed))
+            len(case.events), int(case.closed), case.timing.ratio)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases")
     parser.add_argument("--terms", type=int, required=True)
+    parser.add_argument("--clock-period", type=float, required=True)
+    parser.add_argument("--ring-period", type=float, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--only", nargs="*")
     arguments = parser.parse_args()
-    command = (f"python3 model/gen_cases.py --terms {arguments.terms} "
+    terms = arguments.terms
+    command = (f"python3 model/gen_cases.py --terms {terms} "
+               f"--clock-period {arguments.clock_period:g} "
+               f"--ring-period {arguments.ring_period:g} "
                f"--out {arguments.out}")
     os.makedirs(arguments.out, exist_ok=True)
 
+    nominal = ring_ratio(arguments.clock_period, arguments.ring_period)
+    slow = ring_ratio(arguments.clock_period,
+                      SLOW_FACTOR * arguments.ring_period)
+    plan = ([(build, nominal) for build in CASES]
+            + [(build, slow) for build in SLOW_CASES])
+
     rows = []
-    for build in CASES:
-        case = build(arguments.terms)
-        if arguments.only and case.name not in arguments.only:
+    for build, ratio in plan:
+        name = build.__name__[len("case_"):]
+        if arguments.only and name not in arguments.only:
             continue
+        case = build(terms, Timing(terms, ratio))
         case.simulate()
         rows.append(write_case(case, arguments.out, command))
-        print("%-14s %6d cycles %4d updates %2d ring events" % rows[-1][:4])
+        print("%-14s %6d cycles %4d updates %2d ring events  ratio %d"
+              % (rows[-1][:4] + rows[-1][5:]))
 
     if arguments.only:
         return 0
+    print(f"total {sum(row[1] for row in rows)} cycles")
     with open(os.path.join(arguments.out, "index.txt"), "w") as stream:
         stream.write("// Generated by model/gen_cases.py from the reference "
                      "model, do not edit\n")
         stream.write(f"// {command}\n")
-        stream.write("// name cycles updates ring_events closed_loop\n")
+        stream.write("// name cycles updates ring_events closed_loop "
+                     "ring_ratio\n")
         for row in rows:
             stream.write(" ".join(str(value) for value in row) + "\n")
     return 0

@@ -9,6 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import gen_cases as gen
 import nlc_model as model
 from nlc_model import Config, Core, Ring
 
@@ -189,6 +190,142 @@ def test_case_files_replay():
             frame = corrector.frame(raw[n - 6] if n >= 6 else [0] * 4, coef)
             if cor_valid[n]:
                 assert frame == cor[n], n
+        replay(terms, "reset_slow")
+
+
+# ----------------------------------------------------------------------------
+# Ring timing
+# ----------------------------------------------------------------------------
+
+# Clock and ring periods (ns) of each level, by K
+LEVELS = {10: (0.943, 10.0), 6: (5.71, 20.0)}
+
+
+def test_ring_ratio():
+    assert gen.ring_ratio(0.943, 10.0) == 11
+    assert gen.ring_ratio(0.943, 30.0) == 32
+    assert gen.ring_ratio(5.71, 20.0) == 4
+    assert gen.ring_ratio(5.71, 60.0) == 11
+    assert gen.ring_ratio(5.0, 20.0) == 4
+
+
+def test_timing_derivation():
+    expected = {
+        # terms, ratio: core reset, ring reset, window delay, window length,
+        # handshake, spacing after a write, spacing after a ring reset
+        (10, 11): (54, 48, 128, 33, 76, 2805, 2886),
+        (10, 32): (138, 132, 144, 96, 202, 8160, 8388),
+        (6, 4): (26, 20, 128, 32, 34, 768, 800),
+        (6, 11): (54, 48, 128, 33, 76, 2057, 2138),
+    }
+    for (terms, ratio), values in expected.items():
+        timing = gen.Timing(terms, ratio)
+        got = (timing.core_reset, timing.ring_reset, timing.window_delay,
+               timing.window_length, timing.handshake,
+               timing.spacing["write"], timing.spacing["reset"])
+        assert got == values, (terms, ratio, got)
+
+
+def test_reset_covers_ring_side():
+    # 8 clk periods and 4 ring periods at the true ratio of each level
+    for clock, ring in LEVELS.values():
+        for factor in (1, gen.SLOW_FACTOR):
+            timing = gen.Timing(10, gen.ring_ratio(clock, factor * ring))
+            assert timing.core_reset >= 8 + 4 * factor * ring / clock
+            assert timing.core_reset <= 8 + 4 * factor * ring / clock + 8
+
+
+def test_handshake_refused():
+    # At m = 8 a handshake of 10 + 6 R cycles must end 4 cycles before the
+    # next boundary, so R = 40 is the last ratio a case may assume.
+    for ratio, accepted in ((40, True), (41, False)):
+        timing = gen.Timing(6, ratio)
+        case = gen.Case("handshake", 6, timing, 1600, 1, True, "")
+        case.write(0, gen.workload_config(6))
+        case.simulate()
+        try:
+            gen.check_handshakes(case, gen.event_windows(case))
+            refused = False
+        except SystemExit:
+            refused = True
+        assert refused != accepted, ratio
+
+
+def read_index(terms):
+    rows = {}
+    for line in read_hex(os.path.join(CASES, f"k{terms}", "index.txt")):
+        name, cycles, updates, events, closed, ratio = line.split()
+        rows[name] = (int(cycles), int(updates), int(events), int(closed),
+                      int(ratio))
+    return rows
+
+
+def low_runs(terms, name):
+    words = [int(line, 16) for line in
+             read_hex(os.path.join(CASES, f"k{terms}", name + ".in.hex"))]
+    runs = []
+    for n, word in enumerate(words):
+        if not (word >> 114) & 1:
+            if runs and runs[-1][0] + runs[-1][1] == n:
+                runs[-1][1] += 1
+            else:
+                runs.append([n, 1])
+    return runs
+
+
+def test_case_files_ring_timing():
+    for terms, (clock, ring) in LEVELS.items():
+        nominal = gen.ring_ratio(clock, ring)
+        slow = gen.ring_ratio(clock, gen.SLOW_FACTOR * ring)
+        rows = read_index(terms)
+        assert sum(row[0] for row in rows.values()) < 125000, terms
+        for name, (cycles, updates, events, closed, ratio) in rows.items():
+            assert ratio == (slow if name == "reset_slow" else nominal), name
+            timing = gen.Timing(terms, ratio)
+            base = os.path.join(CASES, f"k{terms}", name)
+
+            # Core resets at the minimum, one in reset_mid 16 cycles longer
+            lengths = [length for _, length in low_runs(terms, name)]
+            assert min(lengths) == timing.core_reset, (name, lengths)
+            assert max(lengths) <= timing.core_reset + 16, (name, lengths)
+
+            # Windows after the copy and before the next strobe, spacing
+            snaps = [int(line, 16) for line in read_hex(base + ".snap.hex")]
+            strobes = [(word >> (16 * terms + 44)) & 0xFFFFFFFF
+                       for word in snaps]
+            previous = None
+            for line in read_hex(base + ".ring.hex"):
+                word = int(line, 16)
+                index = (word >> 64) & 0xFFFF
+                window = (word >> 80) & 0xFFFFFFFF
+                kind = "reset" if (word >> 112) & 1 else "write"
+                if index == 0:
+                    continue
+                assert window == strobes[index - 1] + timing.window_delay
+                assert window + timing.window_length <= strobes[index]
+                if previous:
+                    assert window - previous[1] >= timing.spacing[previous[0]]
+                previous = (kind, window)
+
+
+def test_reset_slow_sweep():
+    # First reset edges from the strobe cycle to the end of the handshake
+    for terms in LEVELS:
+        ratio = read_index(terms)["reset_slow"][4]
+        timing = gen.Timing(terms, ratio)
+        base = os.path.join(CASES, f"k{terms}", "reset_slow")
+        snaps = [int(line, 16) for line in read_hex(base + ".snap.hex")]
+        strobes = [(word >> (16 * terms + 44)) & 0xFFFFFFFF for word in snaps]
+        offsets = []
+        for start, _ in low_runs(terms, "reset_slow")[1:]:
+            strobe = max(s for s in strobes if s <= start + 1)
+            offsets.append(start + 1 - strobe)
+        step = 1 if ratio <= 16 else ratio // 3
+        assert offsets[0] == 0 and offsets[-1] == timing.handshake, offsets
+        assert offsets[:4] == [0, 1, 2, 3], offsets
+        gaps = [b - a for a, b in zip(offsets, offsets[1:])]
+        assert max(gaps) <= step, offsets
+        assert len(strobes) - len(offsets) >= 6
 
 
 TESTS = [value for name, value in sorted(globals().items())
