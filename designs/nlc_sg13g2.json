@@ -1,0 +1,83 @@
+{
+  "top": "megrez_nlc",
+  "files": [
+    "rtl/nlc_clock_gate.sv",
+    "rtl/nlc_sync.sv",
+    "rtl/nlc_reset_sync.sv",
+    "rtl/nlc_sym_fir.sv",
+    "rtl/nlc_basis_gen.sv",
+    "rtl/nlc_raw_path.sv",
+    "rtl/nlc_ring.sv",
+    "rtl/megrez_nlc.sv"
+  ],
+  "inc": [],
+  "defines": {
+    "NLC_TERMS": 6
+  },
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 5.71,
+      "target_ns": 5.71
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "megrez_nlc_tb",
+    "files": [
+      "tb/megrez_nlc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/k6"
+    ],
+    "defines": {
+      "NLC_RING_PERIOD_NS": 20.0
+    },
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=ring",
+      "+test=stream",
+      "+test=config",
+      "+test=limits",
+      "+test=terms",
+      "+test=reset_mid"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nlc_model.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/sg13g2/config.mk",
+    "sdc": [
+      "constraints/nlc_sg13g2_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,68 @@
+# ------------------------------------------------------------------------------
+# flow.mk
+# Flow targets of both levels
+# ------------------------------------------------------------------------------
+
+FLOW_HOME  ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+LEVELS     := nlc_asap7 nlc_sg13g2
+
+# Terms of each level, as in its design file
+TERMS_nlc_asap7  ?= 10
+TERMS_nlc_sg13g2 ?= 6
+
+kit_of     = $(if $(filter nlc_asap7,$1),asap7,sg13g2)
+platform_of = $(if $(filter nlc_asap7,$1),asap7,ihp-sg13g2)
+work_of    = $(CURDIR)/build/$1
+results_of = $(call work_of,$1)/results/$(call platform_of,$1)/$1/base
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command
+# line. DFFHQx4 has no scan twin and must never be mapped.
+ORFS_nlc_asap7  = 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+ORFS_nlc_sg13g2 =
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(call kit_of,$1)/config.mk \
+	WORK_HOME=$(call work_of,$1) \
+	FLOW_HOME=$(FLOW_HOME) \
+	NUM_CORES=$(FLOW_CORES) \
+	NLC_TERMS=$(TERMS_$1) \
+	OPENROAD_EXE=$(shell command -v openroad) \
+	OPENSTA_EXE=$(shell command -v sta) \
+	YOSYS_EXE=$(shell command -v yosys) \
+	$(ORFS_$1)
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+STAGES := synth floorplan place cts route finish
+
+$(foreach stage,$(STAGES),$(eval .PHONY: $(addsuffix -$(stage),$(LEVELS))))
+$(foreach stage,$(STAGES),$(eval $(addsuffix -$(stage),$(LEVELS)): %-$(stage): ; +$$(call orfs,$$*) $(stage)))
+
+# Placement up to the global placer, as run in CI
+.PHONY: $(addsuffix -gplace,$(LEVELS))
+$(addsuffix -gplace,$(LEVELS)): %-gplace:
+	+$(call orfs,$*) $(call results_of,$*)/3_3_place_gp.odb
+
+# ==============================================================================
+# Checks
+# ==============================================================================
+
+# Globally placed database against the repository's constraints of each
+# mode. On ASAP7 the timer passes no rising edge through an ICG whose test
+# enable is held at 1, so in shift mode the registers behind the gates look
+# unclocked there and check_setup is left to the sign-off run.
+CHECK_SETUP_nlc_asap7_shift = 0
+
+.PHONY: $(addsuffix -check-place,$(LEVELS))
+$(addsuffix -check-place,$(LEVELS)): %-check-place: %-gplace
+	+$(foreach mode,func shift,$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl \
+		RUN_LOG_NAME_STEM=check_place_$(mode) \
+		CHECK_ODB=$(call results_of,$*)/3_3_place_gp.odb \
+		CHECK_SDC=$(CURDIR)/constraints/$*_$(mode).sdc \
+		CHECK_SETUP=$(if $(CHECK_SETUP_$*_$(mode)),$(CHECK_SETUP_$*_$(mode)),1) &&) true
+
+.PHONY: flow-ci
+flow-ci: $(addsuffix -check-place,$(LEVELS))

@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------------------
+# config.mk
+# ORFS settings of the SG13G2 level
+# ------------------------------------------------------------------------------
+
+NLC_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+NLC_TERMS ?= 6
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = megrez_nlc
+export DESIGN_NICKNAME = nlc_sg13g2
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# The kit's clock gate takes the place of the behavioural wrapper
+export VERILOG_FILES      = $(filter-out %/nlc_clock_gate.sv,$(sort $(wildcard $(NLC_ROOT)/rtl/*.sv))) \
+                            $(NLC_ROOT)/flow/yosys/nlc_clock_gate_sg13g2.sv
+export VERILOG_DEFINES    = -DNLC_TERMS=$(NLC_TERMS)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS   = --threads 4
+export SDC_FILE           = $(NLC_ROOT)/constraints/nlc_sg13g2_func.sdc
+
+# Map at the slow corner with ABC's area script, which still maps for delay
+# and gives faster logic here than the speed script.
+export LIB_FILES              = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 5710
+export ABC_AREA               = 1
+
+# ABC's buffers are removed at the floorplan and repair buffers anew
+export REMOVE_ABC_BUFFERS = 1
+
+# ==============================================================================
+# Corners
+# ==============================================================================
+
+export CORNERS = slow fast
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+export CORE_UTILIZATION  = 58
+export CORE_ASPECT_RATIO = 0.5
+
+# The pin script stands in for the pad ring's footprint, whose I/O views are
+# not wanted in a block.
+export LOAD_ADDITIONAL_FILES = 0
+
+# The platform's tracks miss the cells' grid
+export MAKE_TRACKS   = $(NLC_ROOT)/flow/scripts/tracks_sg13g2.tcl
+export FASTROUTE_TCL = $(NLC_ROOT)/flow/scripts/fastroute_sg13g2.tcl
+
+export FOOTPRINT_TCL      ?= $(NLC_ROOT)/flow/scripts/floorplan.tcl
+export IO_CONSTRAINTS     ?= $(NLC_ROOT)/flow/scripts/pins.tcl
+export POST_FLOORPLAN_TCL  = $(NLC_ROOT)/flow/scripts/scan_swap.tcl
+export PDN_TCL            ?= $(NLC_ROOT)/flow/scripts/pdn_sg13g2.tcl
+
+# Scan twins
+export SCAN_CELLS = sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 \
+                    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
+                    sg13g2_dfrbp_1  sg13g2_sdfrbp_1 \
+                    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+export SCAN_IN_PIN      = SCD
+export SCAN_OUT_PIN     = Q
+export SCAN_ENABLE_PIN  = SCE
+
+# Chains 0 to 6 on clk, chain 7 on ring_clk
+export SCAN_CHAINS      = clk 7 ring_clk 1
+export SCAN_ASYNC_PORTS = rst_n ring_rst_n
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  ?= $(NLC_ROOT)/flow/scripts/slices.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(NLC_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL          = $(NLC_ROOT)/flow/scripts/supply_connect.tcl
+export POST_RESIZE_TCL                = $(NLC_ROOT)/flow/scripts/supply_connect.tcl
+export PLACE_DENSITY_LB_ADDON         = 0.08
+
+# ==============================================================================
+# Clock tree and repair
+# ==============================================================================
+
+# Liberty's fanout limit of 8 binds the tree too
+export NLC_SDC                = $(SDC_FILE)
+export POST_CTS_TCL           = $(NLC_ROOT)/flow/scripts/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0

@@ -1,0 +1,20 @@
+// -----------------------------------------------------------------------------
+// nlc_clock_gate_asap7.sv
+// Clock gate wrapper on the ASAP7 integrated gate
+// -----------------------------------------------------------------------------
+
+module nlc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,20 @@
+// -----------------------------------------------------------------------------
+// nlc_clock_gate_sg13g2.sv
+// Clock gate wrapper on the SG13G2 integrated gate
+// -----------------------------------------------------------------------------
+
+module nlc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  sg13g2_slgcp_1 u_icg (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule

@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------------------
+# nlc_asap7.toml
+# Sign-off configuration of the ASAP7 level
+# ------------------------------------------------------------------------------
+
+include = "signoff/nlc_asap7.limits.toml"
+design  = "designs/nlc_asap7.json"
+
+[files]
+synth = "build/nlc_asap7/results/asap7/nlc_asap7/base/1_2_yosys.v"
+odb   = "build/nlc_asap7/results/asap7/nlc_asap7/base/6_final.odb"
+gds   = "build/nlc_asap7/results/asap7/nlc_asap7/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/nlc_asap7_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nlc_asap7_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Scan ports have half a period of their chain's clock in functional mode
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# In shift mode every port has half a shift period
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+# A mid-size buffer drives each input, and each output sees one input of the
+# same buffer beyond a short wire.
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "asynchronous resets, each taken through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core.req_q"]
+to     = ["ring.req_sync.stage1_q"]
+reason = "handshake request into the ring side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring.ack_q"]
+to     = ["core.ack_sync.stage1_q"]
+reason = "handshake acknowledge into the core side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core.snapshot_q"]
+to     = ["ring.readback_q"]
+reason = "the snapshot is held from before the request until the handshake ends, and the readback takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ring.hold_q"]
+reason = "the hold register changes only before the acknowledge rises, and the core takes it on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
