@@ -71,35 +71,35 @@ module four_state_tb;
   );
 
   // ==========================================================================
-  // Unknown checks
+  // Checks
   // ==========================================================================
 
   logic core_checked = 1'b0;
   logic ring_checked = 1'b0;
-  int   unknowns = 0;
+  int   faults = 0;
   int   strobes = 0;
   logic probe_known_nonzero = 1'b0;
 
-  task automatic report_unknown(input string name);
-    unknowns++;
-    if (unknowns <= 10) begin
-      $display("unknown %s at %0.1f ns", name, $realtime);
+  task automatic report_fault(input string message);
+    faults++;
+    if (faults <= 10) begin
+      $display("%s at %0.1f ns", message, $realtime);
     end
   endtask
 
   always @(negedge clk) begin
     if (core_checked) begin
       if ($isunknown(m_coef_tvalid)) begin
-        report_unknown("m_coef_tvalid");
+        report_fault("unknown m_coef_tvalid");
       end
       if ($isunknown(m_coef_tdata)) begin
-        report_unknown($sformatf("m_coef_tdata %h", m_coef_tdata));
+        report_fault($sformatf("unknown m_coef_tdata %h", m_coef_tdata));
       end
       if ($isunknown(scan_out)) begin
-        report_unknown("scan_out");
+        report_fault("unknown scan_out");
       end
       if ($isunknown(dut.req)) begin
-        report_unknown("req");
+        report_fault("unknown req");
       end
       if (m_coef_tvalid === 1'b1) begin
         strobes++;
@@ -110,13 +110,39 @@ module four_state_tb;
     end
   end
 
+  // reset outcomes, checked in the first cycle after each reset
+  logic core_in_reset = 1'b0;
+  logic ring_in_reset = 1'b0;
+  int   core_reset_ends = 0;
+  int   ring_reset_ends = 0;
+
+  always @(negedge clk) begin
+    if (core_in_reset && dut.rst === 1'b0) begin
+      core_reset_ends++;
+      if (m_coef_tvalid !== 1'b0 || m_coef_tdata !== '0) begin
+        report_fault($sformatf("core reset left strobe %b coefficients %h", m_coef_tvalid, m_coef_tdata));
+      end
+    end
+    core_in_reset = (dut.rst === 1'b1);
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_in_reset && dut.ring_rst === 1'b0) begin
+      ring_reset_ends++;
+      if (ring_sdo !== 1'b0 || dut.ack !== 1'b0) begin
+        report_fault($sformatf("ring reset left ring_sdo %b ack %b", ring_sdo, dut.ack));
+      end
+    end
+    ring_in_reset = (dut.ring_rst === 1'b1);
+  end
+
   always @(negedge ring_clk) begin
     if (ring_checked) begin
       if ($isunknown(ring_sdo)) begin
-        report_unknown("ring_sdo");
+        report_fault("unknown ring_sdo");
       end
       if ($isunknown(dut.ack)) begin
-        report_unknown("ack");
+        report_fault("unknown ack");
       end
     end
   end
@@ -227,16 +253,29 @@ module four_state_tb;
       drive_frames(1200);
     join
 
-    // ring reset alone in mid-traffic and during a shift
+    // ring reset alone in mid-traffic, once with the ring gate closed and once during a shift
     fork
       begin
-        #(RING_HALF * 40);
+        ring_cycle(1'b1, 1'b0, 1'b0, 1'b0);
+        ring_cycle(1'b0, 1'b0, 1'b0, 1'b0);
+        if (ring_sdo !== 1'b1) begin
+          report_fault("ring_sdo low after the capture before the ring reset");
+        end
         ring_rst_n = 1'b0;
         #(RING_RESET_NS);
         ring_rst_n = 1'b1;
+        #(RING_HALF * 8);
+        fork
+          begin
+            #(RING_HALF * 40);
+            ring_rst_n = 1'b0;
+            #(RING_RESET_NS);
+            ring_rst_n = 1'b1;
+          end
+          ring_read();
+        join
       end
-      ring_read();
-      drive_frames(1200);
+      drive_frames(1600);
     join
 
     // verdict
@@ -246,11 +285,14 @@ module four_state_tb;
     if (!probe_known_nonzero) begin
       $display("coefficient %0d never became known and nonzero after it was enabled", PROBE_TERM);
     end
-    if (unknowns == 0 && strobes >= 6 && probe_known_nonzero) begin
+    if (core_reset_ends != 2 || ring_reset_ends != 3) begin
+      $display("saw %0d core and %0d ring reset ends, expected 2 and 3", core_reset_ends, ring_reset_ends);
+    end
+    if (faults == 0 && strobes >= 6 && probe_known_nonzero && core_reset_ends == 2 && ring_reset_ends == 3) begin
       $display("FOUR-STATE PASS TERMS=%0d strobes=%0d", TERMS, strobes);
       $finish;
     end
-    $display("FOUR-STATE FAIL TERMS=%0d unknowns=%0d strobes=%0d", TERMS, unknowns, strobes);
+    $display("FOUR-STATE FAIL TERMS=%0d faults=%0d strobes=%0d", TERMS, faults, strobes);
     $fatal(1);
   end
 
