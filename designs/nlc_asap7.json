@@ -7,6 +7,12 @@
     "rtl/nlc_sym_fir.sv",
     "rtl/nlc_basis_gen.sv",
     "rtl/nlc_raw_path.sv",
+    "rtl/nlc_config_core.sv",
+    "rtl/nlc_frame_ctrl.sv",
+    "rtl/nlc_correlator.sv",
+    "rtl/nlc_band_power.sv",
+    "rtl/nlc_coef_update.sv",
+    "rtl/nlc_core.sv",
     "rtl/nlc_ring.sv",
     "rtl/megrez_nlc.sv"
   ],
@@ -59,7 +65,12 @@
       "+test=config",
       "+test=limits",
       "+test=terms",
-      "+test=reset_mid"
+      "+test=reset_mid",
+      "+test=reset_slow",
+      "+test=reset_min",
+      "+test=handshake",
+      "+test=handshake_slow",
+      "+test=handshake_ring"
     ]
   },
   "spec": "doc/specification.rst",
