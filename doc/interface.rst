@@ -144,7 +144,7 @@ by a gap.
 ----------
 
 Each reset is synchronized by two flip-flops. The logic of a domain is in
-reset from the second rising edge at which its reset input is sampled low up
+reset from the third rising edge at which its reset input is sampled low up
 to and including the second rising edge at which it is sampled high.
 Commands and frames sampled at those edges are ignored, so the first access
 that is taken is the one sampled at the third rising edge after the reset

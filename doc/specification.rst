@@ -389,7 +389,7 @@ The ring clock period must not be shorter than the core clock period.
 ========
 
 Each reset is synchronized in its own domain by two flip-flops and then acts
-synchronously. The logic of a domain is in reset from the second rising edge
+synchronously. The logic of a domain is in reset from the third rising edge
 at which its reset input is sampled low until the second rising edge at which
 it is sampled high, both included. Commands and frames presented at those
 edges are ignored. Every clock gate of the domain is opened while its reset

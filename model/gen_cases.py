@@ -348,7 +348,7 @@ def case_reset_mid(terms, timing):
     for offset, extra in RESET_PLAN:
         core = case.simulate()
         last_edge = core.snapshots[target - 1].strobe - 4
-        case.reset(last_edge + offset - 1, timing.core_reset + extra)
+        case.reset(last_edge + offset - 2, timing.core_reset + extra)
         target += 4
 
     # Ring reset, a core reset inside its window, then the write back
@@ -384,8 +384,9 @@ def case_reset_slow(terms, timing):
 
     # One pass. Each reset is aimed at the handshake of the first update
     # after the previous reset, the first one at update 3, which carries
-    # coefficients under the written configuration. A dump on edge n means
-    # the update on edge n + 1 and the strobe in cycle n + 2.
+    # coefficients under the written configuration. The last accumulate on
+    # edge n means the strobe in cycle n + 3, and rst_n low from line n + 1
+    # gives the first reset edge n + 3.
     loop = model.Loop(terms, Ring(terms, case.events))
     target = 3
     pending = list(offsets)
@@ -393,7 +394,7 @@ def case_reset_slow(terms, timing):
         loop.step(case.raw[n], case.raw_valid[n], case.cor_valid[n],
                   case.rst_n[n])
         core = loop.core
-        if (pending and core.c6 is not None
+        if (pending and core.c5_last is not None
                 and len(core.snapshots) == target - 1):
             case.reset(n + 1 + pending.pop(0))
             target += 1

@@ -175,9 +175,8 @@ class Core:
         self.terms = terms
         self.ring = ring or Ring(terms)
         self.edge = -1
-        self.low_run = 0
-        self.high_run = 0
-        self.in_reset = False
+        self.sync_first = True
+        self.sync_second = True
         self.last_reset = None
         self.strobes = 0
         self.snapshots = []
@@ -212,18 +211,14 @@ class Core:
         return self.strobe, list(self.coef)
 
     # Reset synchronizer
+    # Two flip-flops sample rst_n, and an edge acts as a reset edge while the
+    # second one holds a low sample. The first reset edge is therefore the
+    # third one that samples rst_n low, and the last is the second that
+    # samples it high.
     def reset_edge(self, rst_n):
-        if rst_n:
-            self.high_run += 1
-            self.low_run = 0
-        else:
-            self.low_run += 1
-            self.high_run = 0
-        if self.low_run >= 2:
-            self.in_reset = True
-        active = self.in_reset
-        if self.in_reset and self.high_run >= 2:
-            self.in_reset = False
+        active = not self.sync_second
+        self.sync_second = self.sync_first
+        self.sync_first = bool(rst_n)
         return active
 
     def clock(self, raw_valid, raw_lanes, cor_valid, cor_lanes, rst_n):

@@ -83,12 +83,12 @@ def steady_run(terms, cycles, cor_value, config, rst_low=24):
 
 
 def test_first_update_timing():
-    # rst_n low on lines 0 to 23 puts edges 1 to 25 in reset. The first raw
+    # rst_n low on lines 0 to 23 puts edges 2 to 25 in reset. The first raw
     # frame is taken at edge 26, so the first pair has its corrected frame on
     # line 34 and the 256th on line 289, and the strobe is on line 297.
     core, _, outputs = steady_run(4, 900, 0, Config(4))
-    assert outputs[0] is None and outputs[1] is None
-    assert outputs[2] == (False, [0, 0, 0, 0])
+    assert outputs[0] is None and outputs[1] is None and outputs[2] is None
+    assert outputs[3] == (False, [0, 0, 0, 0])
     first = core.snapshots[0]
     assert (first.first, first.last, first.strobe) == (34, 289, 297)
     assert first.strobe - first.last == 8
@@ -318,8 +318,8 @@ def test_reset_slow_sweep():
         strobes = [(word >> (16 * terms + 44)) & 0xFFFFFFFF for word in snaps]
         offsets = []
         for start, _ in low_runs(terms, "reset_slow")[1:]:
-            strobe = max(s for s in strobes if s <= start + 1)
-            offsets.append(start + 1 - strobe)
+            strobe = max(s for s in strobes if s <= start + 2)
+            offsets.append(start + 2 - strobe)
         step = 1 if ratio <= 16 else ratio // 3
         assert offsets[0] == 0 and offsets[-1] == timing.handshake, offsets
         assert offsets[:4] == [0, 1, 2, 3], offsets
