@@ -6,9 +6,13 @@
 include = "signoff/nlc_asap7.limits.toml"
 design  = "designs/nlc_asap7.json"
 
+# A run on an earlier database names its stage, as in -D stage=3_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/nlc_asap7/results/asap7/nlc_asap7/base/1_2_yosys.v"
-odb   = "build/nlc_asap7/results/asap7/nlc_asap7/base/6_final.odb"
+odb   = "build/nlc_asap7/results/asap7/nlc_asap7/base/$stage.odb"
 gds   = "build/nlc_asap7/results/asap7/nlc_asap7/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
@@ -60,26 +64,27 @@ reason = "asynchronous resets, each taken through its own two-flop reset synchro
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core.req_q"]
-to     = ["ring.req_sync.stage1_q"]
+from   = ["core.req$*"]
+to     = ["ring.req_sync.stage1_q*"]
 reason = "handshake request into the ring side"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["ring.ack_q"]
-to     = ["core.ack_sync.stage1_q"]
+from   = ["ring.ack$*"]
+to     = ["core.ack_sync.stage1_q*"]
 reason = "handshake acknowledge into the core side"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["core.snapshot_q"]
-to     = ["ring.readback_q"]
+from   = ["core.snapshot*"]
+to     = ["ring.readback_q*"]
 reason = "the snapshot is held from before the request until the handshake ends, and the readback takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["ring.hold_q"]
-reason = "the hold register changes only before the acknowledge rises, and the core takes it on the synchronized acknowledge"
+from   = ["ring.hold*"]
+to     = ["core.u_config_core.pending_q*"]
+reason = "the hold register changes only before the acknowledge rises, and the pending configuration takes it on the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
 # Scan
