@@ -63,8 +63,8 @@ lassign [spread M5 5.4] m5_pitch m5_first
 lassign [spread M8 5.4] m8_pitch m8_first
 lassign [spread M9 5.4] m9_pitch m9_first
 add_pairs M5 0.12 0.072 $m5_pitch $m5_first
-add_pairs M8 1.0  0.6   $m8_pitch $m8_first
-add_pairs M9 1.0  0.6   $m9_pitch $m9_first
+add_pairs M8 1.0  1.0   $m8_pitch $m8_first
+add_pairs M9 1.0  1.0   $m9_pitch $m9_first
 
 # M6 pairs sit halfway between every other pair of M8, so that the stacks
 # from M5 to M8 pass no M6 strap of the other net.
@@ -75,9 +75,10 @@ add_pairs M6 0.288 0.096 [expr { 2 * $m8_pitch }] [expr { $m8_first + $m8_pitch 
 # ------------------------------------------------------------------------------
 
 # The default via arrays break the deck's cut spacing above M6, so V6 and V7
-# get a pitch of 78 nm and V8 one of 114 nm.
+# get a pitch of 78 nm and V8 one of 114 nm. A stack from M5 to M8 is held to
+# seven rows of cuts, because its M6 piece may be at most 0.64 um tall.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
