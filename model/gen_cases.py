@@ -327,7 +327,7 @@ def case_enable_late(terms, timing):
     case = Case("enable_late", terms, timing, 3900, 21, True,
                 "term 3 enabled from the reset state, another in mid-run")
     case.write(0, workload_config(terms, enable=1 << 3))
-    second = 7 if terms > 7 else terms - 1
+    second = 7 if terms > 7 else (terms - 1 if terms > 4 else 1)
     case.write(6, workload_config(terms, enable=(1 << 3) | (1 << second)))
     return case
 
