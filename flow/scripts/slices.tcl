@@ -94,10 +94,6 @@ foreach name [dict keys $registers] {
 # Scripted registers
 # ------------------------------------------------------------------------------
 
-# Each register is given its band, its group in the band (the term in band
-# D) and the pin whose x it follows. A basis word bit follows the raw pin of
-# the same lane and bit. Accumulator bits go two to a significance, so that
-# a 32-bit sum spans the 16 columns of its coefficient.
 proc reserved_width { inst } {
   set master [$inst getMaster]
   set twins [dict create {*}$::env(SCAN_CELLS)]
@@ -113,8 +109,11 @@ foreach bterm [$block getBTerms] {
   dict set pin_x [$bterm getName] [expr { ([$box xMin] + [$box xMax]) / 2 }]
 }
 
-# Only registers are matched, because the tie repair names its cells after
-# their loads.
+# Each register is given its band, its group in the band (the term in band
+# D) and the pin whose x it follows. A basis word bit follows the raw pin of
+# the same lane and bit. Accumulator bits go two to a significance, so that
+# a 32-bit sum spans the 16 columns of its coefficient. Only registers are
+# matched, because the tie repair names its cells after their loads.
 set groups [dict create]
 foreach register_name [dict keys $registers] {
   set inst [$block findInst $register_name]
