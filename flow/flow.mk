@@ -3,9 +3,10 @@
 # Flow targets of both levels
 # ------------------------------------------------------------------------------
 
-FLOW_HOME  ?= /opt/orfs/flow
-FLOW_CORES ?= 4
-LEVELS     := nlc_asap7 nlc_sg13g2
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_CORES   ?= 4
+FLOW_VARIANT ?= base
+LEVELS       := nlc_asap7 nlc_sg13g2
 
 # Terms of each level, as in its design file
 TERMS_nlc_asap7  ?= 10
@@ -14,7 +15,7 @@ TERMS_nlc_sg13g2 ?= 6
 kit_of     = $(if $(filter nlc_asap7,$1),asap7,sg13g2)
 platform_of = $(if $(filter nlc_asap7,$1),asap7,ihp-sg13g2)
 work_of    = $(CURDIR)/build/$1
-results_of = $(call work_of,$1)/results/$(call platform_of,$1)/$1/base
+results_of = $(call work_of,$1)/results/$(call platform_of,$1)/$1/$(FLOW_VARIANT)
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. DFFHQx4 has no scan twin and must never be mapped.
@@ -27,6 +28,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(FLOW_CORES) \
 	NLC_TERMS=$(TERMS_$1) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(shell command -v openroad) \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) \
