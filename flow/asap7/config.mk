@@ -25,7 +25,6 @@ export SDC_FILE           = $(NLC_ROOT)/constraints/nlc_asap7_func.sdc
 # Map at the slow corner, flops and tree in LVT, SLVT only where timing asks
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT SLVT
-export ABC_CLOCK_PERIOD_IN_PS = 943
 export DFF_LIB_FILE           = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 
 # The stock adder map (FAx1, HAxp5) and ABC's early pass give slow

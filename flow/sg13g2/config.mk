@@ -25,7 +25,6 @@ export SDC_FILE           = $(NLC_ROOT)/constraints/nlc_sg13g2_func.sdc
 # Map at the slow corner with ABC's area script, which still maps for delay
 # and gives faster logic here than the speed script.
 export LIB_FILES              = $(SLOW_LIB_FILES)
-export ABC_CLOCK_PERIOD_IN_PS = 5710
 export ABC_AREA               = 1
 
 # ABC's buffers are removed at the floorplan and repair buffers anew
