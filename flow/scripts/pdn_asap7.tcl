@@ -23,8 +23,8 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ------------------------------------------------------------------------------
 
 # Each VDD strap runs beside a VSS strap. A layer's pairs are spread over the
-# core so that the outer ones stand half a pitch from its ends, and the pitch
-# is a whole number of the layer's tracks.
+# core so that the outer ones stand half a pitch from its ends, and each
+# strap is then moved to the nearest track.
 proc spread { layer_name target } {
   set block [ord::get_db_block]
   set dbu   [expr { double([$block getDbUnitsPerMicron]) }]
@@ -35,17 +35,16 @@ proc spread { layer_name target } {
   } else {
     set extent [expr { [$core dy] / $dbu }]
   }
-  set track [expr { [$layer getPitch] / $dbu }]
   set pairs [expr { max(2, round($extent / $target)) }]
-  set pitch [expr { round($extent / $pairs / $track) * $track }]
-  return [list $pitch [expr { ($extent - ($pairs - 1) * $pitch) / 2.0 }]]
+  set pitch [expr { round(100 * $extent / $pairs) / 100.0 }]
+  return [list $pitch [expr { $pitch / 2.0 }]]
 }
 
 # The first pair is centred at first, counted from the core's edge.
 proc add_pairs { layer_name width gap pitch first } {
   set offset [expr { round(1000 * ($first - $width - $gap / 2.0)) / 1000.0 }]
   add_pdn_stripe -grid core -layer $layer_name -width $width -spacing $gap \
-    -pitch $pitch -offset $offset
+    -pitch $pitch -offset $offset -snap_to_grid
 }
 
 # ------------------------------------------------------------------------------
