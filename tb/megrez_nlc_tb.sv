@@ -79,10 +79,11 @@ module megrez_nlc_tb;
 
   string   test_name     = "";
   string   case_name     = "";
+  string   phase         = "";
   realtime watchdog_time = 0.0;
 
   function automatic void fail(input string reason);
-    $display("BENCH FAIL %s: %s (case %s, at %0t)", test_name, reason, case_name, $realtime);
+    $display("BENCH FAIL %s: %s (case %s%s, at %0t)", test_name, reason, case_name, phase, $realtime);
     $fatal(1);
   endfunction
 
@@ -258,7 +259,7 @@ module megrez_nlc_tb;
   // Reset views
   // ==========================================================================
 
-  // A domain is in reset from the second rising edge at which its reset
+  // A domain is in reset from the third rising edge at which its reset
   // input is sampled low up to the second at which it is sampled high.
   longint clk_edges      = 0;
   int     core_lows      = 0;
@@ -272,7 +273,7 @@ module megrez_nlc_tb;
     if (!rst_n) begin
       core_lows  = core_lows + 1;
       core_highs = 0;
-      if (core_lows >= 2)
+      if (core_lows >= 3)
         core_resetting = 1'b1;
     end else begin
       core_lows  = 0;
@@ -353,6 +354,9 @@ module megrez_nlc_tb;
   int      zero_strobes      = 0;
   int      readbacks_checked = 0;
   int      readbacks_exact   = 0;
+  int      total_readbacks   = 0;
+  int      total_exact       = 0;
+  int      total_updates     = 0;
   bit      exact_readbacks   = 1'b1;
 
   // last snapshot on the pins, and when either reset was last active
@@ -440,7 +444,8 @@ module megrez_nlc_tb;
     got = {m_coef_tvalid, m_coef_tdata};
     strobes_seen += m_coef_tvalid ? 1 : 0;
     if (core_resetting && got != '0)
-      fail($sformatf("line %0d: coefficient port not zero in core reset: strobe %b coef %s", line,
+      fail($sformatf("%s: coefficient port not zero in core reset: strobe %b coef %s",
+                     line >= 0 ? $sformatf("line %0d", line) : $sformatf("cycle %0d", clk_edges),
                      m_coef_tvalid, hex_coefficients(m_coef_tdata)));
     if (against_file) begin
       expected = out_mem[line][COEF_BITS:0];
@@ -464,8 +469,8 @@ module megrez_nlc_tb;
   endtask
 
   // Drives case line `line` in the middle of its cycle and checks the pins
-  // against the same line.
-  task automatic drive_line(input int line);
+  // against the same line. hold_reset drives rst_n low whatever the case says.
+  task automatic drive_line(input int line, input bit hold_reset);
     logic [IN_BITS-1:0] word;
     logic [63:0]        cor;
 
@@ -473,7 +478,7 @@ module megrez_nlc_tb;
     case_base  = clk_edges - line;
     line_now   = line;
     line_valid = 1'b1;
-    check_pins(line, line >= 2);
+    check_pins(line, line >= 3);
 
     word       = in_mem[line];
     contiguous = line == last_line + 1 ? contiguous + 1 : 1;
@@ -487,7 +492,7 @@ module megrez_nlc_tb;
       cor = word[63:0];
     end
 
-    rst_n        = word[114];
+    rst_n        = word[114] && !hold_reset;
     s_raw_tvalid = word[113];
     s_raw_tdata  = word[111:64];
     s_cor_tvalid = word[112];
@@ -496,12 +501,13 @@ module megrez_nlc_tb;
 
   task automatic play_lines(input int from, input int to);
     for (int line = from; line < to; line++)
-      drive_line(line);
+      drive_line(line, 1'b0);
   endtask
 
   // Random frames, closed through the corrector. Their valid bits are random
   // outside a core reset and set inside it, where the frames must be ignored.
-  task automatic random_cycle(input bit reset_low);
+  // Idle frames are all invalid.
+  task automatic random_cycle(input bit reset_low, input bit idle = 1'b0);
     longint unsigned draw;
     logic [47:0]     raw;
 
@@ -514,9 +520,9 @@ module megrez_nlc_tb;
     last_line = -2;
     push_raw(raw);
     rst_n        = !reset_low;
-    s_raw_tvalid = reset_low || draw[50:48] != 3'd0;
+    s_raw_tvalid = !idle && (reset_low || draw[50:48] != 3'd0);
     s_raw_tdata  = raw;
-    s_cor_tvalid = reset_low || draw[53:51] != 3'd0;
+    s_cor_tvalid = !idle && (reset_low || draw[53:51] != 3'd0);
     s_cor_tdata  = correct(raw_history[6], raw_history[7], m_coef_tdata);
   endtask
 
@@ -579,7 +585,7 @@ module megrez_nlc_tb;
     if (!ring_rst_n) begin
       ring_lows  = ring_lows + 1;
       ring_highs = 0;
-      if (ring_lows >= 2)
+      if (ring_lows >= 3)
         ring_resetting = 1'b1;
     end else begin
       ring_lows  = 0;
@@ -647,8 +653,10 @@ module megrez_nlc_tb;
     if (!readback_judged)
       return;
     readbacks_checked++;
+    total_readbacks++;
     if (readback_exact >= 0) begin
       readbacks_exact++;
+      total_exact++;
       if (readback != snap_mem[readback_exact][READ_BITS-1:0])
         fail($sformatf("readback captured at %0t: expected update %0d, %s; got %s", readback_time,
                        readback_exact + 1, readback_text(snap_mem[readback_exact][READ_BITS-1:0]),
@@ -771,8 +779,10 @@ module megrez_nlc_tb;
     shift   = form == 1 || form == 3;
     capture = form >= 2;
     ring_cycle(shift, capture, 1'b1, 1'b0);
-    if (!agent_aborted)
+    if (!agent_aborted) begin
       updates_made++;
+      total_updates++;
+    end
     agent_capture = !capture;
   endtask
 
@@ -995,6 +1005,28 @@ module megrez_nlc_tb;
     case_base = clk_edges;
   endtask
 
+  task automatic idle_cycle();
+    random_cycle(1'b0, 1'b1);
+    if (m_coef_tvalid)
+      readback_checking = 1'b0;
+  endtask
+
+  // The core is kept idle after the case, so that its last snapshot can be
+  // read back. A frame still in the pipeline may close one more
+  // accumulation, whose snapshot no case gives, so the readback is then
+  // left unjudged.
+  task automatic final_readback();
+    int last;
+    if (case_updates == 0)
+      return;
+    last = snap_strobe(case_updates - 1) + handshake_limit() + 2;
+    while (clk_edges - case_base < last)
+      idle_cycle();
+    ring_request(config_model, 1'b0, 1'b1);
+    while (write_request)
+      idle_cycle();
+  endtask
+
   task automatic run_case(input string name);
     start_case(name);
     if (ring_period > real'(case_ratio) * clk_period + 0.001)
@@ -1002,8 +1034,22 @@ module megrez_nlc_tb;
     start_agent(AGENT_CASE);
     play_lines(0, case_cycles);
     stop_agent();
+    final_readback();
     $display("case %s: %0d lines, %0d updates, %0d ring updates, %0d readbacks checked (%0d exact)", name,
              case_cycles, snaps_noted, updates_made, readbacks_checked, readbacks_exact);
+  endtask
+
+  // A readback takes L ring cycles, so the cases are played a second time
+  // with a ring clock near the core clock, where nearly every snapshot is
+  // read back.
+  task automatic run_cases(input string first, input string second, input real fast);
+    ring_period = ring_nominal;
+    run_case(first);
+    run_case(second);
+    ring_period = to_ps(fast * clk_period);
+    run_case(first);
+    run_case(second);
+    ring_period = ring_nominal;
   endtask
 
   // ==========================================================================
@@ -1055,10 +1101,23 @@ module megrez_nlc_tb;
     replay_position = stop > replay_position ? stop : replay_position;
   endtask
 
-  // Minimum core reset, after which the case is replayed from its own reset
-  // rise, because nothing from before the reset may show afterwards.
-  task automatic core_reset_and_rewind();
-    core_reset_pulse(core_reset_cycles());
+  // The reset acts at the third edge that samples rst_n low, so until then
+  // the case goes on and the pins still follow it.
+  task automatic core_reset_entry(input bit with_ring);
+    for (int cycle = 0; cycle < 3; cycle++) begin
+      drive_line(replay_position, 1'b1);
+      if (cycle == 0 && with_ring)
+        ring_reset_pulse();
+      replay_position++;
+    end
+  endtask
+
+  // Minimum core reset in the middle of the case, after which the case is
+  // replayed from its own reset rise, because nothing from before the reset
+  // may show afterwards.
+  task automatic core_reset_and_rewind(input bit with_ring);
+    core_reset_entry(with_ring);
+    core_reset_pulse(core_reset_cycles() - 3);
     replay_position = case_rise;
   endtask
 
@@ -1087,10 +1146,12 @@ module megrez_nlc_tb;
   // Rewrites the case's configuration through the ring during a long core
   // reset, after a ring reset left the defaults.
   task automatic rewrite_in_core_reset(input logic [WRITE_BITS-1:0] fields);
+    core_reset_entry(1'b0);
     ring_request(fields, 1'b1, 1'b0);
     while (write_request || !ring_rst_n)
       random_cycle(1'b1);
-    core_reset_and_rewind();
+    core_reset_pulse(core_reset_cycles());
+    replay_position = case_rise;
   endtask
 
   // Core reset alone in each cycle of the handshake that follows update
@@ -1109,6 +1170,7 @@ module megrez_nlc_tb;
     before_strobe = snap_strobe(0) - cycles_of(2.0 * period) - 8;
     last          = handshake_cycles(period);
     for (int offset = -2; offset <= last; offset += step) begin
+      phase = $sformatf(", core reset %0d cycles after update %0d", offset, update);
       arm_watchdog(real'(strobe + last + core_reset_cycles() + 2000) * clk_period * 2.0 + 8.0 * period);
       if (slow > 0.0 && replay_position < before_strobe) begin
         play_to(before_strobe);
@@ -1117,30 +1179,31 @@ module megrez_nlc_tb;
       play_to(settled);
       ring_period = period;
       play_to(strobe + offset);
-      core_reset_and_rewind();
+      core_reset_and_rewind(1'b0);
     end
     ring_period = ring_nominal;
+    phase       = ", after the sweep";
     play_to(strobe + 8);
   endtask
 
   // Ring reset alone, or both resets together, in each ring cycle of the
   // handshake that follows update `update`.
   task automatic ring_reset_sweep(input int update, input bit with_core);
-    int strobe;
-    int offset;
+    int                    strobe;
+    int                    offset;
+    string                 which;
     logic [WRITE_BITS-1:0] fields;
 
+    which  = with_core ? "both resets" : "ring reset";
     fields = config_model;
     strobe = snap_strobe(update - 1);
     for (int cycle = 0; cycle <= 16; cycle++) begin
       offset = cycles_of(real'(cycle) * ring_period) - 1;
+      phase  = $sformatf(", %s %0d cycles after update %0d", which, offset, update);
       arm_watchdog(real'(strobe + offset + 600) * clk_period * 2.0 + 4.0 * pass_time());
       play_to(strobe + offset);
       if (with_core) begin
-        random_cycle(1'b1);
-        ring_reset_pulse();
-        core_reset_pulse(core_reset_cycles() - 1);
-        replay_position = case_rise;
+        core_reset_and_rewind(1'b1);
 
         // the ring holds the defaults, which leave the first two updates as they are
         play_to(snap_strobe(1) + 1);
@@ -1175,11 +1238,13 @@ module megrez_nlc_tb;
     arm_watchdog(40000.0 * clk_period + 20.0 * pass_time());
 
     // core reset alone, read back after the second update
+    phase = ", core reset alone from a random state";
     random_state(3000);
     ring_write(fields, 1'b1);
     random_traffic(int'(next_core_random() % 300));
     readback_arm = 1'b1;
-    core_reset_and_rewind();
+    core_reset_pulse(core_reset_cycles());
+    replay_position = case_rise;
     play_to(snap_strobe(1) + handshake_limit());
     checked = readbacks_exact;
     ring_request(config_model, 1'b0, 1'b1);
@@ -1189,7 +1254,7 @@ module megrez_nlc_tb;
       fail("no readback was checked after the core reset");
 
     // ring reset alone: every term is disabled from the third update after it
-    stop_agent();
+    phase = ", ring reset alone from a random state";
     random_state(3000);
     ring_reset_pulse();
     zero_after = strobes_seen + 3;
@@ -1201,6 +1266,7 @@ module megrez_nlc_tb;
     end
 
     // both resets together, read back between the first two updates
+    phase = ", both resets from a random state";
     random_state(3000);
     random_cycle(1'b1);
     ring_reset_pulse();
@@ -1256,27 +1322,11 @@ module megrez_nlc_tb;
         run_case("workload");
         workload_figures();
       end
-      "ring": begin
-        ring_period = to_ps(1.37 * clk_period);
-        run_case("cfg_mid");
-        run_case("cfg_same");
-      end
-      "stream": begin
-        run_case("gaps");
-        run_case("valids");
-      end
-      "config": begin
-        run_case("cfg_boundary");
-        run_case("cfg_twice");
-      end
-      "limits": begin
-        run_case("m8_m14");
-        run_case("saturation");
-      end
-      "terms": begin
-        run_case("terms_alone");
-        run_case("enable_late");
-      end
+      "ring":   run_cases("cfg_mid", "cfg_same", 1.37);
+      "stream": run_cases("gaps", "valids", 1.13);
+      "config": run_cases("cfg_boundary", "cfg_twice", 1.29);
+      "limits": run_cases("saturation", "m8_m14", 1.53);
+      "terms":  run_cases("terms_alone", "enable_late", 1.71);
       "reset_mid": begin
         run_case("reset_mid");
       end
@@ -1316,7 +1366,7 @@ module megrez_nlc_tb;
     endcase
 
     $display("test %s: %0d cycles, %0d ring updates, %0d readbacks checked (%0d exact)", test_name, clk_edges,
-             updates_made, readbacks_checked, readbacks_exact);
+             total_updates, total_readbacks, total_exact);
     $display("BENCH PASS");
     $finish;
   end
