@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "defines": {
-    "NLC_TERMS": 10
+    "NLC_TERMS": 7
   },
   "clocks": [
     {
@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/k10"
+      "tests/cases/k7"
     ],
     "defines": {
       "NLC_RING_PERIOD_NS": 10.0

@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "defines": {
-    "NLC_TERMS": 6
+    "NLC_TERMS": 4
   },
   "clocks": [
     {
@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/k6"
+      "tests/cases/k4"
     ],
     "defines": {
       "NLC_RING_PERIOD_NS": 20.0

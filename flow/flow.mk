@@ -8,9 +8,10 @@ FLOW_CORES   ?= 4
 FLOW_VARIANT ?= base
 LEVELS       := nlc_asap7 nlc_sg13g2
 
-# Terms of each level, as in its design file
-TERMS_nlc_asap7  ?= 10
-TERMS_nlc_sg13g2 ?= 6
+# K of each level, as its design file gives it to sign-off
+terms_of          = $(shell sed -n 's/.*"NLC_TERMS": *\([0-9]*\).*/\1/p' designs/$1.json)
+TERMS_nlc_asap7  ?= $(call terms_of,nlc_asap7)
+TERMS_nlc_sg13g2 ?= $(call terms_of,nlc_sg13g2)
 
 kit_of     = $(if $(filter nlc_asap7,$1),asap7,sg13g2)
 platform_of = $(if $(filter nlc_asap7,$1),asap7,ihp-sg13g2)

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 NLC_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-NLC_TERMS ?= 10
+NLC_TERMS ?= 7
 
 export PLATFORM        = asap7
 export DESIGN_NAME     = megrez_nlc

@@ -4,7 +4,7 @@
 # ------------------------------------------------------------------------------
 
 NLC_ROOT  := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-NLC_TERMS ?= 6
+NLC_TERMS ?= 4
 
 export PLATFORM        = ihp-sg13g2
 export DESIGN_NAME     = megrez_nlc
