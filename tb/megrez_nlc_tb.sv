@@ -560,6 +560,7 @@ module megrez_nlc_tb;
   realtime               readback_time     = 0.0;
   bit                    readback_zero_ok  = 1'b0;
   bit                    readback_judged   = 1'b0;
+  bit                    readback_cleared  = 1'b0;
   int                    readback_exact    = -1;
 
   initial
@@ -624,6 +625,7 @@ module megrez_nlc_tb;
         readback_time    = $realtime;
         readback_zero_ok = $realtime < zero_until;
         readback_judged  = readback_checking && $realtime >= readback_from;
+        readback_cleared = ring_highs == 3;
         readback_exact   = -1;
         if (exact_readbacks && noted_index >= 1 && noted_before > reset_seen_time &&
             $realtime >= noted_time + real'(handshake_limit()) * clk_period)
@@ -650,6 +652,9 @@ module megrez_nlc_tb;
 
   task automatic judge_readback();
     int latest;
+    if (readback_cleared && readback != '0)
+      fail($sformatf("readback captured at %0t, the first edge after a ring reset, is not zero: %s",
+                     readback_time, readback_text(readback)));
     if (!readback_judged)
       return;
     readbacks_checked++;
@@ -742,18 +747,24 @@ module megrez_nlc_tb;
   endtask
 
   // Commands at the two edges that are still in reset must be ignored, and
-  // the shift at the third must be taken.
+  // the command at the third must be taken: in turn a shift of a one, or a
+  // capture, which must find the readback cleared.
+  int probes_made = 0;
+
   task automatic ring_probe();
     while (!ring_rst_n || ring_highs < 3) begin
       if (!ring_rst_n)
         ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
       else if (ring_highs < 2)
         ring_drive(1'b1, 1'b1, 1'b1, 1'b1);
-      else
+      else if (probes_made % 2 == 0)
         ring_drive(1'b1, 1'b0, 1'b0, 1'b1);
+      else
+        ring_drive(1'b0, 1'b1, 1'b0, 1'b0);
       @(negedge ring_clk);
     end
     ring_drive(1'b0, 1'b0, 1'b0, 1'b0);
+    probes_made++;
     agent_capture = 1'b0;
   endtask
 
@@ -1187,20 +1198,28 @@ module megrez_nlc_tb;
   endtask
 
   // Ring reset alone, or both resets together, in each ring cycle of the
-  // handshake that follows update `update`.
-  task automatic ring_reset_sweep(input int update, input bit with_core);
+  // handshake that follows update `update`, with the ring clock slowed
+  // down as in the core reset sweep. The configuration is rewritten at the
+  // nominal period.
+  task automatic ring_reset_sweep(input int update, input bit with_core, input real slow);
     int                    strobe;
     int                    offset;
+    int                    settled;
+    real                   period;
     string                 which;
     logic [WRITE_BITS-1:0] fields;
 
-    which  = with_core ? "both resets" : "ring reset";
-    fields = config_model;
-    strobe = snap_strobe(update - 1);
+    which   = with_core ? "both resets" : "ring reset";
+    fields  = config_model;
+    period  = slow > 0.0 ? slow : ring_nominal;
+    strobe  = snap_strobe(update - 1);
+    settled = snap_strobe(update - 2) + handshake_cycles(ring_nominal);
     for (int cycle = 0; cycle <= 16; cycle++) begin
-      offset = cycles_of(real'(cycle) * ring_period) - 1;
+      offset = cycles_of(real'(cycle) * period) - 1;
       phase  = $sformatf(", %s %0d cycles after update %0d", which, offset, update);
-      arm_watchdog(real'(strobe + offset + 600) * clk_period * 2.0 + 4.0 * pass_time());
+      arm_watchdog(real'(strobe + offset + 600) * clk_period * 2.0 + 4.0 * pass_time() + 40.0 * period);
+      play_to(settled);
+      ring_period = period;
       play_to(strobe + offset);
       if (with_core) begin
         core_reset_and_rewind(1'b1);
@@ -1213,6 +1232,7 @@ module megrez_nlc_tb;
         // the defaults reach the core at the next handshake at the earliest
         play_to(snap_strobe(update) + 1);
       end
+      ring_period = ring_nominal;
       rewrite_in_core_reset(fields);
     end
   endtask
@@ -1348,6 +1368,9 @@ module megrez_nlc_tb;
         end else begin
           exact_readbacks = 1'b0;
           core_reset_sweep(3, cycles_of(ring_nominal * 8.0) / 4 + 1, ring_nominal * 8.0);
+          ring_reset_sweep(3, 1'b0, ring_nominal * 8.0);
+          ring_reset_sweep(3, 1'b1, ring_nominal * 8.0);
+          play_to(snap_strobe(4) + 1);
         end
         stop_agent();
       end
@@ -1356,8 +1379,8 @@ module megrez_nlc_tb;
         start_case("workload");
         start_agent(AGENT_PASSES);
         replay_position = 0;
-        ring_reset_sweep(3, 1'b0);
-        ring_reset_sweep(3, 1'b1);
+        ring_reset_sweep(3, 1'b0, 0.0);
+        ring_reset_sweep(3, 1'b1, 0.0);
         play_to(snap_strobe(4) + 1);
         stop_agent();
       end
