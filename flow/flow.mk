@@ -39,14 +39,23 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Stages
 # ==============================================================================
 
+# K reaches synthesis as a define, which ORFS does not track, so a level's
+# synthesis is cleared whenever its K differs from the one it was run with.
+.PHONY: $(addsuffix -terms,$(LEVELS))
+$(addsuffix -terms,$(LEVELS)): %-terms:
+	+@if [ "$$(cat $(call results_of,$*)/terms.txt 2>/dev/null)" != "$(TERMS_$*)" ]; then \
+	  $(call orfs,$*) clean_synth; \
+	fi
+	@mkdir -p $(call results_of,$*) && echo $(TERMS_$*) > $(call results_of,$*)/terms.txt
+
 STAGES := synth floorplan place cts route finish
 
 $(foreach stage,$(STAGES),$(eval .PHONY: $(addsuffix -$(stage),$(LEVELS))))
-$(foreach stage,$(STAGES),$(eval $(addsuffix -$(stage),$(LEVELS)): %-$(stage): ; +$$(call orfs,$$*) $(stage)))
+$(foreach stage,$(STAGES),$(eval $(addsuffix -$(stage),$(LEVELS)): %-$(stage): %-terms ; +$$(call orfs,$$*) $(stage)))
 
 # Placement up to the global placer, as run in CI
 .PHONY: $(addsuffix -gplace,$(LEVELS))
-$(addsuffix -gplace,$(LEVELS)): %-gplace:
+$(addsuffix -gplace,$(LEVELS)): %-gplace: %-terms
 	+$(call orfs,$*) $(call results_of,$*)/3_3_place_gp.odb
 
 # ==============================================================================
