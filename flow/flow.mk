@@ -21,7 +21,9 @@ results_of = $(call work_of,$1)/results/$(call platform_of,$1)/$1/$(FLOW_VARIANT
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. DFFHQx4 has no scan twin and must never be mapped.
 ORFS_nlc_asap7  = 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
-ORFS_nlc_sg13g2 =
+# The IHP platform restricts sizing to cells of one footprint, which left the
+# correlators' selects on weak gates. Repair may resize freely.
+ORFS_nlc_sg13g2 = MATCH_CELL_FOOTPRINT=0
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(call kit_of,$1)/config.mk \

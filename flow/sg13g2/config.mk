@@ -30,6 +30,10 @@ export ABC_AREA               = 1
 # ABC's buffers are removed at the floorplan and repair buffers anew
 export REMOVE_ABC_BUFFERS = 1
 
+# The early ABC pass inside Yosys's synth turns the parallel-prefix adders
+# into ripple chains. Without it the correlators closed after the tree.
+export SYNTH_ARGS = -noabc
+
 # ==============================================================================
 # Corners
 # ==============================================================================
