@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------------------
+# Makefile
+# Megrez-NLC build, test and sign-off targets
+# ------------------------------------------------------------------------------
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+JOBS    ?= 8
+
+include flow/flow.mk
+
+.PHONY: all ci test cases model-test four-state bench mutants early floorplan-check signoff clean
+
+all: ci
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+# The test command of the README
+ci: model-test four-state bench flow-ci early floorplan-check
+
+test: ci
+
+# ==============================================================================
+# Model and cases
+# ==============================================================================
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --terms $(TERMS_nlc_asap7) --out tests/cases/k$(TERMS_nlc_asap7)
+	$(PYTHON) model/gen_cases.py --terms $(TERMS_nlc_sg13g2) --out tests/cases/k$(TERMS_nlc_sg13g2)
+
+# ==============================================================================
+# Function
+# ==============================================================================
+
+four-state:
+	bash scripts/four_state/run.sh $(TERMS_nlc_asap7) $(TERMS_nlc_sg13g2)
+
+# Bench and mutants on RTL, through the sign-off command
+bench: $(addprefix bench-,$(LEVELS))
+
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff-ci/$*
+
+# ==============================================================================
+# Placement checks
+# ==============================================================================
+
+early: $(addprefix early-,$(LEVELS))
+
+early-%: %-gplace
+	$(SIGNOFF) run signoff/$*.toml --early $(call results_of,$*)/3_3_place_gp.odb --out build/signoff-early/$*
+
+floorplan-check: $(addprefix floorplan-check-,$(LEVELS))
+
+floorplan-check-%: %-gplace
+	bash scripts/check_floorplan.sh $*
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+signoff: $(addprefix signoff-,$(LEVELS))
+
+signoff-%: %-finish
+	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+
+clean:
+	rm -rf build/nlc_asap7 build/nlc_sg13g2 build/signoff build/signoff-ci build/signoff-early
