@@ -6,11 +6,11 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 SIGNOFF ?= signoff
-JOBS    ?= 8
+JOBS    ?= 3
 
 include flow/flow.mk
 
-.PHONY: all ci test cases model-test four-state bench mutants early floorplan-check signoff clean
+.PHONY: all ci ci-parallel test cases model-test four-state bench mutants early floorplan-check signoff clean
 
 all: ci
 
@@ -18,8 +18,17 @@ all: ci
 # Continuous integration
 # ==============================================================================
 
-# The test command of the README
-ci: model-test four-state bench flow-ci early floorplan-check
+# The test command of the README. The benches and the two levels' placement
+# checks run side by side; each level's checks run in turn on its database.
+ci: model-test four-state
+	$(MAKE) -j4 ci-parallel
+
+ci-parallel: $(addprefix bench-,$(LEVELS)) $(addprefix place-checks-,$(LEVELS))
+
+place-checks-%:
+	$(MAKE) $*-check-place
+	$(MAKE) early-$*
+	$(MAKE) floorplan-check-$*
 
 test: ci
 
