@@ -10,7 +10,7 @@ JOBS    ?= 3
 
 include flow/flow.mk
 
-.PHONY: all ci ci-parallel test cases model-test four-state bench mutants early floorplan-check signoff clean
+.PHONY: all ci ci-parallel test cases picture model-test four-state bench mutants early floorplan-check signoff clean
 
 all: ci
 
@@ -78,6 +78,11 @@ signoff: $(addprefix signoff-,$(LEVELS))
 
 signoff-%: %-finish
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+
+# Placement picture of the README (doc/images), from the placed ASAP7 level
+picture: nlc_asap7-place
+	PICTURE_ODB=$(call results_of,nlc_asap7)/3_place.odb PICTURE_OUT=doc/images/nlc_asap7_place.png PICTURE_WIDTH=600 \
+		xvfb-run -a openroad -no_splash -gui scripts/picture/layout_picture.tcl
 
 clean:
 	rm -rf build/nlc_asap7 build/nlc_sg13g2 build/signoff build/signoff-ci build/signoff-early

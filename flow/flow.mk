@@ -55,9 +55,11 @@ STAGES := synth floorplan place cts route finish
 $(foreach stage,$(STAGES),$(eval .PHONY: $(addsuffix -$(stage),$(LEVELS))))
 $(foreach stage,$(STAGES),$(eval $(addsuffix -$(stage),$(LEVELS)): %-$(stage): %-terms ; +$$(call orfs,$$*) $(stage)))
 
-# Placement up to the global placer, as run in CI
+# Placement up to the global placer, as run in CI. The floorplan is made as
+# a stage first, because ORFS has no rule for its SDC file alone.
 .PHONY: $(addsuffix -gplace,$(LEVELS))
 $(addsuffix -gplace,$(LEVELS)): %-gplace: %-terms
+	+$(call orfs,$*) floorplan
 	+$(call orfs,$*) $(call results_of,$*)/3_3_place_gp.odb
 
 # ==============================================================================
