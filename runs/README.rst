@@ -1,0 +1,114 @@
+.. ============================================================================
+.. README.rst
+.. Run table of both levels
+.. ============================================================================
+
+==================
+Megrez-NLC Runs
+==================
+
+1 Run table
+===========
+
+Each run that decided something is listed in the following table, newest
+last. Slack is at the slow corner in the ``func`` mode with scan flip-flops,
+clock gates, 5% derates and the specified uncertainty in. Before the tree the
+clocks are ideal. Hold is at the fast corner. Cells are all instances,
+buffers included, except at synthesis, where the logic cells leave buffers
+and ties out. Overflow and DRC count are blank where the run did not reach
+global or detailed routing. The record of each run is in the file named in
+the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, K, variant
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area um2
+     - Cells
+   * - r01
+     - nlc_asap7, 10
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,950.5
+     - 71,845 (67,694 logic)
+   * - r01
+     - nlc_sg13g2, 6
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,115,613
+     - 91,587 (44,335 logic)
+   * - r02
+     - nlc_asap7, 7, k7
+     - detailed placement
+     - +4.8 ps
+     - 0
+     - -0.3 ps
+     -
+     -
+     - 6,865
+     - 52,585 (48,929 logic at synthesis)
+   * - r02
+     - nlc_sg13g2, 4, k4
+     - detailed placement
+     - -0.951 ns
+     - -49.86 ns
+     - +0.084 ns
+     -
+     -
+     - 527,987
+     - 38,669 (31,686 logic at synthesis)
+   * - r03
+     - nlc_sg13g2, 4, k4n (no early ABC pass)
+     - detailed placement
+     - -0.761 ns
+     - -8.06 ns
+     - +0.084 ns
+     -
+     -
+     - 595,909
+     - 44,710 (39,501 logic at synthesis)
+   * - r04
+     - nlc_asap7, 7, k7
+     - clock tree and repair
+     - +0.2 ps
+     - 0
+     - met, 2,202 hold buffers
+     -
+     -
+     -
+     - 53,601 before repair
+   * - r04
+     - nlc_sg13g2, 4, k4 (free sizing)
+     - clock tree and repair
+     - -0.744 ns
+     - -70.6 ns
+     - met
+     -
+     -
+     -
+     - 39,912 before repair
+   * - r04
+     - nlc_sg13g2, 4, k4n (free sizing)
+     - clock tree and repair
+     - -0.005 ns
+     - -0.0 ns
+     - met
+     -
+     -
+     -
+     - 45,989 before repair
