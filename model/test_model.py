@@ -182,7 +182,7 @@ def replay(terms, name):
 
 
 def test_case_files_replay():
-    for terms in (10, 6):
+    for terms in LEVELS:
         raw, cor, cor_valid, outputs = replay(terms, "cfg_same")
         corrector = model.Corrector(terms)
         for n in range(len(raw)):
@@ -198,7 +198,7 @@ def test_case_files_replay():
 # ----------------------------------------------------------------------------
 
 # Clock and ring periods (ns) of each level, by K
-LEVELS = {10: (0.943, 10.0), 6: (5.71, 20.0)}
+LEVELS = {7: (0.943, 10.0), 4: (5.71, 20.0)}
 
 
 def test_ring_ratio():
