@@ -25,7 +25,9 @@ ORFS_nlc_asap7  = 'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 # correlators' selects on weak gates. Repair may resize freely.
 ORFS_nlc_sg13g2 = MATCH_CELL_FOOTPRINT=0
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# ORFS runs serially: some of its files are side effects of another file's
+# rule, which a parallel make asks for before they exist.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(call kit_of,$1)/config.mk \
 	WORK_HOME=$(call work_of,$1) \
 	FLOW_HOME=$(FLOW_HOME) \
