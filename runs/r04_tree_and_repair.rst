@@ -48,13 +48,32 @@ nlc_sg13g2 k4n  -0.005 ns   -0.0 ns    met, 90 buffers
 
 The k4n settings became the IHP flow's settings.
 
-4 Not met
-=========
+4 Clock arrivals
+================
 
-The trees are not balanced. Before repair the flow read a setup skew of
-219 ps on ASAP7 and 1.44 ns on IHP, against the specification's limit of
-30 ps and 300 ps at the port registers. The gated branches behind the
-clock gates are the likely cause, since the tree builder balances them
-against the free branches only coarsely. This is not yet diagnosed from the
-latency report, and the slack above includes whatever the skew gives or
-takes. The timing here uses placement parasitics, not extraction.
+The flow's skew figure (219 ps on ASAP7 and 1.44 ns on IHP before repair)
+is the worst launch-to-capture difference over all paths, not the
+specification's measure. The arrivals at every ``clk`` register were read
+after repair with the placement parasitics, in a scratch session that
+sourced the sign-off command's SDC helper, and the port registers (stream
+inputs, coefficient registers) were compared with the mean. The figures are
+given in the following table.
+
+============ ====== ========= =============== ===============================
+Level        Corner Mean      Spread          Port registers from the mean
+============ ====== ========= =============== ===============================
+nlc_asap7    slow   293.5 ps  270.5-324.6 ps  -18.8 to +29.6 ps (208 regs)
+nlc_asap7    fast   179.8 ps  163.5-205.9 ps  -11.4 to +25.2 ps
+nlc_sg13g2   slow   1,895 ps  1,755-2,039 ps  -138.1 to +46.3 ps (161 regs)
+nlc_sg13g2   fast   926 ps    835-1,023 ps    -89.5 to +35.0 ps
+============ ====== ========= =============== ===============================
+
+Both levels lie inside their limits (30 ps, and 300 ps) with placement
+parasitics, the ASAP7 level with 0.4 ps to spare. Only the sign-off run on
+the routed and extracted layout decides this.
+
+5 Not checked
+=============
+
+The timing here uses placement parasitics, not extraction. The ASAP7 hold
+repair added 2,202 buffers, which the routing will have to carry.
