@@ -309,6 +309,62 @@ def case_saturation(terms, timing):
     return case
 
 
+class SumRecorder(model.Core):
+    """Core that keeps the correlator sums of every dump."""
+
+    def clear(self):
+        super().clear()
+        self.sums = []
+
+    def dump(self):
+        self.sums.append(list(self.acc))
+        super().dump()
+
+
+# Terms switched off once their coefficients sit at opposite limits
+SWITCHED_OFF = (0, 1)
+
+
+def case_saturation_off(terms, timing):
+    case = Case("saturation_off", terms, timing, 4000, 24, False,
+                "terms 0 and 1 disabled after saturating, error reversed")
+    open_loop(case)
+    full = (-32, -32, -32, -32)
+    enable = all_terms(terms) & ~sum(1 << k for k in SWITCHED_OFF)
+    case.write(0, workload_config(terms, taps=full, step=0))
+    case.write(2, workload_config(terms, taps=full, step=0, frames=10,
+                                  enable=enable))
+
+    # The error turns over between the fourth accumulation and the fifth,
+    # the first with the terms off, so the enabled coefficients leave their
+    # limits at update 5.
+    core = case.simulate()
+    turn = core.snapshots[3].last + 1
+    for n in range(case.cycles):
+        case.cor[n] = [-32768 if n < turn else 32767] * model.LANES
+    case.trim(6)
+
+    # A disabled correlator is not clocked, so it still holds the fourth
+    # sum at update 5. Taken with its old coefficient, that sum overflows
+    # the coefficient stage, which must not show in status bit 1.
+    loop = model.Loop(terms, Ring(terms, case.events), case.cor)
+    loop.core = SumRecorder(terms, loop.core.ring)
+    for n in range(case.cycles):
+        loop.step(case.raw[n], case.raw_valid[n], case.cor_valid[n],
+                  case.rst_n[n])
+    core = loop.core
+    before, closing = core.snapshots[3], core.snapshots[4]
+    if closing.status & 2:
+        raise SystemExit("saturation_off: an enabled coefficient saturates "
+                         "at update 5")
+    for k in SWITCHED_OFF:
+        total = before.coef[k] + model.sat(core.sums[3][k], 16)
+        if model.sat(total, 16) == total or closing.coef[k] != 0:
+            raise SystemExit(f"saturation_off: term {k} would not overflow "
+                             f"at update 5")
+    return case
+
+
 def case_terms_alone(terms, timing):
     cycles = 3000 + (terms - 1) * (timing.spacing["write"] + 300)
     case = Case("terms_alone", terms, timing, cycles, 20, True,
@@ -407,7 +463,8 @@ def case_reset_slow(terms, timing):
 
 CASES = (case_workload, case_gaps, case_valids, case_cfg_mid,
          case_cfg_boundary, case_cfg_twice, case_cfg_same, case_m8_m14,
-         case_saturation, case_terms_alone, case_enable_late, case_reset_mid)
+         case_saturation, case_saturation_off, case_terms_alone,
+         case_enable_late, case_reset_mid)
 SLOW_CASES = (case_reset_slow,)
 
 

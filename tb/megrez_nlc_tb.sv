@@ -1053,13 +1053,13 @@ module megrez_nlc_tb;
   // A readback takes L ring cycles, so the cases are played a second time
   // with a ring clock near the core clock, where nearly every snapshot is
   // read back.
-  task automatic run_cases(input string first, input string second, input real fast);
+  task automatic run_cases(input string names[$], input real fast);
     ring_period = ring_nominal;
-    run_case(first);
-    run_case(second);
+    foreach (names[i])
+      run_case(names[i]);
     ring_period = to_ps(fast * clk_period);
-    run_case(first);
-    run_case(second);
+    foreach (names[i])
+      run_case(names[i]);
     ring_period = ring_nominal;
   endtask
 
@@ -1342,11 +1342,11 @@ module megrez_nlc_tb;
         run_case("workload");
         workload_figures();
       end
-      "ring":   run_cases("cfg_mid", "cfg_same", 1.37);
-      "stream": run_cases("gaps", "valids", 1.13);
-      "config": run_cases("cfg_boundary", "cfg_twice", 1.29);
-      "limits": run_cases("saturation", "m8_m14", 1.53);
-      "terms":  run_cases("terms_alone", "enable_late", 1.71);
+      "ring":   run_cases('{"cfg_mid", "cfg_same"}, 1.37);
+      "stream": run_cases('{"gaps", "valids"}, 1.13);
+      "config": run_cases('{"cfg_boundary", "cfg_twice"}, 1.29);
+      "limits": run_cases('{"saturation", "saturation_off", "m8_m14"}, 1.53);
+      "terms":  run_cases('{"terms_alone", "enable_late"}, 1.71);
       "reset_mid": begin
         run_case("reset_mid");
       end
