@@ -50,8 +50,8 @@ Open, with figures in the table below and in `signoff/pending` and
 ## Targets and results
 
 The figures come from the runs in `runs/`, made on the RTL of commit
-366877c with the flow of commit f40558c, and from the CI trial of the
-commit that added this table. The timing is at the slow corner with scan
+366877c with the flow of commit f40558c, and from the floorplan check of
+`make ci` at commit b4519c2, whose RTL and flow settings are the same. The timing is at the slow corner with scan
 flip-flops, clock gates, 5% derates and the specified uncertainty.
 
 | Target | Specification | nlc_asap7 | nlc_sg13g2 | Source |
@@ -60,8 +60,11 @@ flip-flops, clock gates, 5% derates and the specified uncertainty.
 | Setup after tree and repair | WNS >= 0 | +0.2 ps | -0.005 ns | r04 |
 | Hold at the fast corner | WNS >= 0 | met after repair | met after repair | r04 |
 | Size | about 46,000 / 29,000 cells | 48,929 logic cells | 39,501 logic cells | r01, r03 |
-| Outline | 2:1, long edge south | 154.44 x 77.22 um | 2:1, 1.03 mm2 die | r02, r03 |
-| Starting utilization | 58% with scan cells | checked in CI | checked in CI | `scripts/check_floorplan.tcl` |
+| Outline | 2:1, long edge south | 154.44 x 77.22 um | 1436.4 x 718.2 um | floorplan check |
+| Starting utilization | 58% with scan cells | 58.00% | 57.99% | floorplan check |
+| Pin sides and order | south in order, others west | 227 south in order, 26 west | 179 south in order, 26 west | floorplan check |
+| Slice-row sites | within 2 um / 10 um | 0.00 um (1,136 regs) | 0.00 um (704 regs) | floorplan check, global placement |
+| Scan chains | 7 on clk, 1 on ring_clk | 618 x 6, 617, 449 | 401 x 6, 397, 344 | floorplan check |
 | Frames per cycle | at least 1.0 | 1.0 | 1.0 | bench, workload |
 | Loop latency | at most 9 cycles | 8 | 8 | bench, workload |
 | Port registers from mean clk arrival | 30 ps / 300 ps | -18.8 to +29.6 ps | -138.1 to +46.3 ps | r04, placement parasitics |
