@@ -29,6 +29,7 @@ place-checks-%:
 	$(MAKE) $*-check-place
 	$(MAKE) early-$*
 	$(MAKE) floorplan-check-$*
+	$(MAKE) scan-shift-$*
 
 test: ci
 
@@ -70,6 +71,10 @@ floorplan-check: $(addprefix floorplan-check-,$(LEVELS))
 floorplan-check-%: %-gplace
 	bash scripts/check_floorplan.sh $*
 
+# Scan shift through every chain of the stitched netlist
+scan-shift-%: %-gplace
+	bash scripts/scan_shift/run.sh $* $(call results_of,$*)/3_3_place_gp.odb
+
 # ==============================================================================
 # Sign-off
 # ==============================================================================
@@ -78,6 +83,8 @@ signoff: $(addprefix signoff-,$(LEVELS))
 
 signoff-%: %-finish
 	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
+	bash scripts/check_floorplan.sh $*
+	bash scripts/scan_shift/run.sh $* $(call results_of,$*)/6_final.odb
 
 # Placement picture of the README (doc/images), from the placed ASAP7 level
 picture: nlc_asap7-place
