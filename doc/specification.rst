@@ -29,15 +29,16 @@ The two products are listed in the following table.
 ========== ============ ============ ==== ================= ========== ==========
 Level      Product      Kit          K    Core clock        Ring clock Shift clock
 ========== ============ ============ ==== ================= ========== ==========
-nlc_asap7  8-ch RF SoC  asap7        10   943 ps, SS 0.63 V 10 ns      10 ns
+nlc_asap7  8-ch RF SoC  asap7        7    943 ps, SS 0.63 V 10 ns      10 ns
                                           100 C
-nlc_sg13g2 2-ch radar   ihp-sg13g2   6    5.71 ns, slow     20 ns      40 ns
+nlc_sg13g2 2-ch radar   ihp-sg13g2   4    5.71 ns, slow     20 ns      40 ns
                                           1.08 V 125 C
 ========== ============ ============ ==== ================= ========== ==========
 
 The planned sizes are about 46,000 cells on ASAP7 and 29,000 cells on IHP.
-K is set from the first synthesis to come nearest these figures (see the run
-table in ``runs/``).
+K was set from the first synthesis to come nearest these figures. At the
+plan's K of 10 and 6 the levels gave 67,694 and 44,335 logic cells, so K is
+7 on ASAP7 and 4, the smallest allowed, on IHP (``runs/``).
 
 2 Ports
 =======
@@ -121,9 +122,9 @@ fits in 22 bits. Each term is truncated to a 12-bit basis word:
 * third order: ``b = p3 >>> 10`` (bits 21 to 10 of the product).
 
 The second-order products u0^2, u0 u1, u0 u2 and u0 u3 are shared. A shared
-product is clocked whenever any term that reads it is enabled. At K = 10 the
-generator holds 16 second-order and 24 third-order multipliers, at K = 6
-twelve and twelve.
+product is clocked whenever any term that reads it is enabled. At K = 7 the
+generator holds 12 second-order and 16 third-order multipliers, at K = 4
+eight and eight.
 
 3.2 Filters
 -----------
@@ -296,8 +297,8 @@ out.
 ------------
 
 The ring is a daisy chain through every instance, in the manner of a test
-data register. Each block holds a ring register of L = 17K + 81 bits (251 at
-K = 10, 183 at K = 6). The commands are sampled on the rising edge of
+data register. Each block holds a ring register of L = 17K + 81 bits (200 at
+K = 7, 149 at K = 4). The commands are sampled on the rising edge of
 ``ring_clk`` as in the following table.
 
 ======= ======= ====== ===================================================
@@ -336,13 +337,17 @@ status    80+17K:77+17K read       See the following table
 ========= ============= ========== ================================================
 
 Capture loads the write fields with the configuration as it is stored, so an
-out-of-range m reads back clamped. The status bits are listed in the
+out-of-range m reads back clamped. Status bit 0 follows the correlators'
+saturation, which in-range operation never reaches (section 3.3). The
+snapshot is loaded after the closing band power is ready, a few cycles
+after the strobe. The spec fixes no exact cycle for it, and the readback
+is only defined once the handshake has ended. The status bits are listed in the
 following table.
 
 ==== ====================================================================
 Bit  Meaning in the snapshot
 ==== ====================================================================
-0    An enabled correlator saturated during the closed accumulation
+0    An enabled correlator saturated during the closed accumulation (a guard)
 1    The coefficient stage saturated a coefficient at this update
 2    The reported power took its 32-bit limit
 3    The closed accumulation ran under a configuration from the ring
