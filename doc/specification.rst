@@ -340,8 +340,8 @@ Capture loads the write fields with the configuration as it is stored, so an
 out-of-range m reads back clamped. Status bit 0 follows the correlators'
 saturation, which in-range operation never reaches (section 3.3). The
 snapshot is loaded after the closing band power is ready, a few cycles
-after the strobe. The spec fixes no exact cycle for it, and the readback
-is only defined once the handshake has ended. The status bits are listed in the
+after the strobe. Its exact cycle is not specified, and the readback is
+defined only once the handshake has ended. The status bits are listed in the
 following table.
 
 ==== ====================================================================
