@@ -92,9 +92,9 @@ case names are those of ``tests/cases``, and flow runs are recorded in
        coefficients toward saturation.
      - High
      - Ternary sign. A filtered term of zero adds nothing.
-     - The model's test of a zero filter output. No bench case holds quiet
-       raw input yet, so the RTL is held to the rule only where the cases
-       happen to give a zero filtered term.
+     - Run ``terms`` (case ``quiet``, whose second-order terms filter to
+       exactly zero on every accumulated frame under a biased error). The
+       model's test of a zero filter output.
    * - S2
      - The closing accumulation could be scaled with the next
        configuration's step and leak.

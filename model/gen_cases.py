@@ -309,6 +309,16 @@ def case_saturation(terms, timing):
     return case
 
 
+def replay(case, core):
+    """Drive the pins of an open-loop case into `core`."""
+    loop = model.Loop(case.terms, core.ring, case.cor)
+    loop.core = core
+    for n in range(case.cycles):
+        loop.step(case.raw[n], case.raw_valid[n], case.cor_valid[n],
+                  case.rst_n[n])
+    return core
+
+
 class SumRecorder(model.Core):
     """Core that keeps the correlator sums of every dump."""
 
@@ -347,12 +357,7 @@ def case_saturation_off(terms, timing):
     # A disabled correlator is not clocked, so it still holds the fourth
     # sum at update 5. Taken with its old coefficient, that sum overflows
     # the coefficient stage, which must not show in status bit 1.
-    loop = model.Loop(terms, Ring(terms, case.events), case.cor)
-    loop.core = SumRecorder(terms, loop.core.ring)
-    for n in range(case.cycles):
-        loop.step(case.raw[n], case.raw_valid[n], case.cor_valid[n],
-                  case.rst_n[n])
-    core = loop.core
+    core = replay(case, SumRecorder(terms, Ring(terms, case.events)))
     before, closing = core.snapshots[3], core.snapshots[4]
     if closing.status & 2:
         raise SystemExit("saturation_off: an enabled coefficient saturates "
@@ -385,6 +390,83 @@ def case_enable_late(terms, timing):
     case.write(0, workload_config(terms, enable=1 << 3))
     second = 7 if terms > 7 else (terms - 1 if terms > 4 else 1)
     case.write(6, workload_config(terms, enable=(1 << 3) | (1 << second)))
+    return case
+
+
+class ZeroSignCore(model.Core):
+    """Core that lists the frames on which a filtered term is exactly zero
+    and gives such a term the sign `zero_sign`."""
+
+    def __init__(self, terms, ring, zero_sign=0):
+        super().__init__(terms, ring)
+        self.zero_sign = zero_sign
+        self.enabled_frames = [[] for _ in range(terms)]
+        self.zero_frames = [[] for _ in range(terms)]
+
+    def count_frame(self, t):
+        super().count_frame(t)
+        signs, config = self.c4[1], self.c4[5]
+        for k in range(self.terms):
+            if not config.enabled(k):
+                continue
+            self.enabled_frames[k].append(t)
+            if signs[k] == 0:
+                self.zero_frames[k].append(t)
+                signs[k] = self.zero_sign
+
+
+# Raw samples from -31 to 15 give u from -2 to 0. Every second-order product
+# is then 0 to 4, so its basis word is zero, while a third-order word is 0
+# or -1.
+QUIET_RAW = (-31, 15)
+
+# A quarter-rate tone is the same in every filter window, so it shifts e by
+# a constant, about -30 with the workload taps.
+QUIET_TONE = (48, -48, -48, 48)
+QUIET_STEP = 2
+QUIET_UPDATES = 8
+
+
+def case_quiet(terms, timing):
+    case = Case("quiet", terms, timing, 3000, 25, False,
+                "raw samples from -31 to 15, so the second-order terms "
+                "filter to zero, and a biased error, open loop")
+    low, high = QUIET_RAW
+    case.raw = [[case.random.randint(low, high) for _ in range(model.LANES)]
+                for _ in range(case.cycles)]
+    open_loop(case, lambda j: QUIET_TONE[j % model.LANES])
+    case.write(0, workload_config(terms, step=QUIET_STEP))
+    case.trim(QUIET_UPDATES)
+
+    # Every second-order term must filter to exactly zero on each frame it
+    # accumulates, and a block that took such a zero as positive must end
+    # every update from then on with another coefficient.
+    right = replay(case, ZeroSignCore(terms, Ring(terms, case.events)))
+    wrong = replay(case, ZeroSignCore(terms, Ring(terms, case.events), 1))
+    closed = right.snapshots[-1].last
+    zero_terms = [k for k in range(terms) if model.TERM_TABLE[k][1] is None]
+    moves = []
+    for k in zero_terms:
+        frames = [t for t in right.enabled_frames[k] if t <= closed]
+        zeros = [t for t in right.zero_frames[k] if t <= closed]
+        if not frames or zeros != frames:
+            raise SystemExit(f"quiet: term {k} filters to nonzero on "
+                             f"{len(frames) - len(zeros)} of {len(frames)} "
+                             f"frames")
+        for good, bad in zip(right.snapshots, wrong.snapshots):
+            if good.last < frames[0]:
+                continue
+            if good.coef[k] == bad.coef[k]:
+                raise SystemExit(f"quiet: zero as positive gives term {k} "
+                                 f"the same coefficient at update "
+                                 f"{good.sequence}")
+            moves.append(bad.coef[k] - good.coef[k])
+
+    others = [len([t for t in right.zero_frames[k] if t <= closed])
+              for k in range(terms) if k not in zero_terms]
+    print(f"quiet          terms {zero_terms} zero on all {len(frames)} "
+          f"frames, the others on {others}, zero as positive moves them "
+          f"by {min(moves, key=abs)} to {max(moves, key=abs)}")
     return case
 
 
@@ -464,7 +546,7 @@ def case_reset_slow(terms, timing):
 CASES = (case_workload, case_gaps, case_valids, case_cfg_mid,
          case_cfg_boundary, case_cfg_twice, case_cfg_same, case_m8_m14,
          case_saturation, case_saturation_off, case_terms_alone,
-         case_enable_late, case_reset_mid)
+         case_enable_late, case_quiet, case_reset_mid)
 SLOW_CASES = (case_reset_slow,)
 
 

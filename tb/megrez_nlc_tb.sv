@@ -1346,7 +1346,7 @@ module megrez_nlc_tb;
       "stream": run_cases('{"gaps", "valids"}, 1.13);
       "config": run_cases('{"cfg_boundary", "cfg_twice"}, 1.29);
       "limits": run_cases('{"saturation", "saturation_off", "m8_m14"}, 1.53);
-      "terms":  run_cases('{"terms_alone", "enable_late"}, 1.71);
+      "terms":  run_cases('{"terms_alone", "enable_late", "quiet"}, 1.71);
       "reset_mid": begin
         run_case("reset_mid");
       end
