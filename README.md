@@ -32,8 +32,7 @@ constraints by mode and kit (`constraints/`), the flow through the clock
 tree with the team's floorplan, pin, slice-row, power-grid, scan and repair
 scripts (`flow/`), and CI.
 
-Open, with figures in the table below and in `signoff/pending` and
-`tb/pending`:
+Open, with figures in the table below and in `signoff/pending`:
 
 - Mutants: 23 of 30 caught on ASAP7 and 22 of 30 on IHP, against 26. Five
   survivors sit in the 32-bit correlator saturation, which in-range inputs
