@@ -112,3 +112,23 @@ the first column.
      -
      -
      - 45,989 before repair
+   * - r05
+     - nlc_sg13g2, 4, k4n
+     - global routing
+     - -0.076 ns
+     - -0.18 ns
+     - +0.052 ns
+     - 0
+     -
+     -
+     -
+   * - r05
+     - nlc_sg13g2, 4, k4n
+     - final, GDS
+     - -0.250 ns
+     - -0.70 ns
+     - +0.045 ns
+     - 0
+     - 0 (router)
+     - 650,742
+     - 46,218 without fill
