@@ -95,3 +95,17 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Only the top eight bits of a raw sample form the basis terms, so the low
+# four bits of each lane are read by nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["s_raw_tdata[0]", "s_raw_tdata[1]", "s_raw_tdata[2]", "s_raw_tdata[3]",
+          "s_raw_tdata[12]", "s_raw_tdata[13]", "s_raw_tdata[14]", "s_raw_tdata[15]",
+          "s_raw_tdata[24]", "s_raw_tdata[25]", "s_raw_tdata[26]", "s_raw_tdata[27]",
+          "s_raw_tdata[36]", "s_raw_tdata[37]", "s_raw_tdata[38]", "s_raw_tdata[39]"]
+reason = "u = raw >>> 4 takes the top eight bits of each 12-bit lane (specification section 3.1)"
