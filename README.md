@@ -22,29 +22,39 @@ on the south edge.
 ## Status
 
 The block is **not signed off**. Both levels are synthesized, placed on the
-designed floorplan and taken through the clock tree and timing repair. They
-are not yet routed, no GDS exists, and no whole `signoff run` has been made.
+designed floorplan and taken through the clock tree and timing repair. The
+IHP level is routed, has a GDS, and had its first whole `signoff run`
+(runs/r06): 24 checks passed, among them drc, lvs, routing, antenna, grid,
+ir, power, clocks, crossings, equiv, rtl, gatesim, coverage and bench. The
+ASAP7 level was in detailed routing when these figures were taken, and has
+no GDS and no whole sign-off run yet.
 
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases (`model/`, `tests/cases/`), the full RTL
-(`rtl/`), the testbench with twelve runs (`tb/`), the four-state run,
-constraints by mode and kit (`constraints/`), the flow through the clock
-tree with the team's floorplan, pin, slice-row, power-grid, scan and repair
+(`rtl/`), the testbench with twelve runs (`tb/`), the four-state run, the
+scan shift simulation, constraints by mode and kit (`constraints/`), the flow
+with the team's floorplan, pin, slice-row, power-grid, scan and repair
 scripts (`flow/`), and CI.
 
 Open, with figures in the table below and in `signoff/pending`:
 
+- IHP setup misses by 0.557 ns with sign-off extraction on the correlator
+  path (36 endpoints), and -0.761 ns at placement against the aim of
+  -0.29 ns.
+- IHP electrical: `scan_en` is not buffered (3,170 scan-enable pins over the
+  slew limit), and two clock buffers below one clock gate drive 16 sinks
+  against 8.
 - Mutants: 23 of 30 caught on ASAP7 and 22 of 30 on IHP, against 26. Five
   survivors sit in the 32-bit correlator saturation, which in-range inputs
   never reach, and two are clock-gate enables whose change no output shows.
-- IHP placed slack is -0.76 ns before the tree. It reaches -0.005 ns after
-  the tree and repair, on placement parasitics.
-- The ASAP7 port registers lie within 29.6 ps of the mean clock arrival,
-  against 30 ps, with placement parasitics only.
 - IHP has 39,501 logic cells at K = 4, the smallest K, against a plan of
   about 29,000.
-- Routing, GDS, DRC, LVS, IR drop with the workload, power, coverage, gate
-  simulation, equivalence and the whole sign-off run.
+- ASAP7: routing, GDS and the whole sign-off run. Its port registers lie
+  within 29.6 ps of the mean clock arrival, against 30 ps, with placement
+  parasitics only.
+- The slice-row distance after repair is checked on the placed database
+  only. Coverage runs in the whole sign-off, not yet in CI, since the RTL is
+  not frozen.
 
 ## Targets and results
 
@@ -57,6 +67,12 @@ flip-flops, clock gates, 5% derates and the specified uncertainty.
 |---|---|---|---|---|
 | Setup at placement | 943 ps / 5.71 ns, WNS within 5% | +4.8 ps | -0.761 ns | r02, r03 |
 | Setup after tree and repair | WNS >= 0 | +0.2 ps | -0.005 ns | r04 |
+| Setup after routing, flow extraction | WNS >= 0 | routing | -0.250 ns | r05 |
+| Setup, sign-off extraction | WNS >= 0 | not run | -0.557 ns | r06 |
+| Global routing overflow | none | 0 | 0 | r05, ASAP7 global route |
+| DRC, LVS, antennas | clean | not run | pass | r06 |
+| Static IR drop | 2% / 3% | not run | 0.15%, fed at every TopMetal1 pin | r06 |
+| Power, workload | | not run | 78.7 mW | r06 |
 | Hold at the fast corner | WNS >= 0 | met after repair | met after repair | r04 |
 | Size | about 46,000 / 29,000 cells | 48,929 logic cells | 39,501 logic cells | r01, r03 |
 | Outline | 2:1, long edge south | 154.44 x 77.22 um | 1436.4 x 718.2 um | floorplan check |
@@ -66,10 +82,10 @@ flip-flops, clock gates, 5% derates and the specified uncertainty.
 | Scan chains | 7 on clk, 1 on ring_clk | 618 x 6, 617, 449 | 401 x 6, 397, 344 | floorplan check |
 | Frames per cycle | at least 1.0 | 1.0 | 1.0 | bench, workload |
 | Loop latency | at most 9 cycles | 8 | 8 | bench, workload |
-| Port registers from mean clk arrival | 30 ps / 300 ps | -18.8 to +29.6 ps | -138.1 to +46.3 ps | r04, placement parasitics |
+| Port registers from mean clk arrival | 30 ps / 300 ps | -18.8 to +29.6 ps (placement parasitics, r04) | 87.5 ps (sign-off) | r04, r06 |
+| Coverage, lines and branches | 90% | not run | 99.3%, 96.0% | r06 |
+| Hold, sign-off extraction | WNS >= 0 | not run | +0.045 ns | r06 |
 | SLVT share | at most 32% of cells | 7.2% after placement | not applicable | r02 |
-| Static IR drop | 2% / 3% | not measured | not measured | |
-| DRC, LVS, antennas | clean | not run | not run | |
 
 ## Use
 
