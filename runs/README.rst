@@ -132,3 +132,13 @@ the first column.
      - 0 (router)
      - 650,742
      - 46,218 without fill
+   * - r06
+     - nlc_sg13g2, 4, k4n
+     - whole sign-off run
+     - -0.557 ns
+     - 36 endpoints, -6.71 ns
+     - +0.045 ns
+     - 0
+     - 0 (drc, lvs pass)
+     - 650,742
+     - 46,218 placed, 39,500 logic

@@ -53,3 +53,15 @@ items stand in ``signoff/pending``. The planned fixes are a flow SDC that
 leaves ``scan_en`` free, so that repair buffers it and fixes hold on shift
 paths, a fanout limit on the trees below clock gates, and shallower
 correlator selects, or an ECO on the routed database.
+
+4 Second run
+============
+
+The repeated run, with the unread inputs allowed and ``--record``, gave::
+
+   SIGNOFF FAIL nlc_sg13g2 (not signed off): 25 passed; failed: slack,
+   electrical; open: mutants
+
+with the same slack and electrical figures. It started before the pending
+rows for those two checks were written, so they show as failed rather than
+open. Its figures are in ``runs/signoff.csv``.
