@@ -142,3 +142,23 @@ the first column.
      - 0 (drc, lvs pass)
      - 650,742
      - 46,218 placed, 39,500 logic
+   * - r07
+     - nlc_asap7, 7, k7
+     - global routing
+     - -1.5 ps
+     - -5.2 ps
+     - +10.0 ps
+     - 0
+     -
+     -
+     -
+   * - r07
+     - nlc_asap7, 7, k7
+     - final, GDS
+     - -0.33 ps
+     - -0.33 ps
+     - +4.3 ps
+     - 0
+     - 0 (router)
+     - 7,229
+     - 56,166 without fill

@@ -26,8 +26,8 @@ designed floorplan and taken through the clock tree and timing repair. The
 IHP level is routed, has a GDS, and had its first whole `signoff run`
 (runs/r06): 24 checks passed, among them drc, lvs, routing, antenna, grid,
 ir, power, clocks, crossings, equiv, rtl, gatesim, coverage and bench. The
-ASAP7 level was in detailed routing when these figures were taken, and has
-no GDS and no whole sign-off run yet.
+ASAP7 level is routed with no router violations and has a GDS (runs/r07),
+but no whole sign-off run yet.
 
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases (`model/`, `tests/cases/`), the full RTL
@@ -49,7 +49,7 @@ Open, with figures in the table below and in `signoff/pending`:
   never reach, and two are clock-gate enables whose change no output shows.
 - IHP has 39,501 logic cells at K = 4, the smallest K, against a plan of
   about 29,000.
-- ASAP7: routing, GDS and the whole sign-off run. Its port registers lie
+- ASAP7: the whole sign-off run. Its port registers lie
   within 29.6 ps of the mean clock arrival, against 30 ps, with placement
   parasitics only.
 - The slice-row distance after repair is checked on the placed database
@@ -67,9 +67,10 @@ flip-flops, clock gates, 5% derates and the specified uncertainty.
 |---|---|---|---|---|
 | Setup at placement | 943 ps / 5.71 ns, WNS within 5% | +4.8 ps | -0.761 ns | r02, r03 |
 | Setup after tree and repair | WNS >= 0 | +0.2 ps | -0.005 ns | r04 |
-| Setup after routing, flow extraction | WNS >= 0 | routing | -0.250 ns | r05 |
+| Setup after routing, flow extraction | WNS >= 0 | -0.33 ps | -0.250 ns | r07, r05 |
 | Setup, sign-off extraction | WNS >= 0 | not run | -0.557 ns | r06 |
-| Global routing overflow | none | 0 | 0 | r05, ASAP7 global route |
+| Global routing overflow | none | 0 | 0 | r07, r05 |
+| Router violations | none | 0 | 0 | r07, r05 |
 | DRC, LVS, antennas | clean | not run | pass | r06 |
 | Static IR drop | 2% / 3% | not run | 0.15%, fed at every TopMetal1 pin | r06 |
 | Power, workload | | not run | 78.7 mW | r06 |
