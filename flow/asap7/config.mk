@@ -20,12 +20,16 @@ export VERILOG_FILES      = $(filter-out %/nlc_clock_gate.sv,$(sort $(wildcard $
 export VERILOG_DEFINES    = -DNLC_TERMS=$(NLC_TERMS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS   = --threads 4
-export SDC_FILE           = $(NLC_ROOT)/constraints/nlc_asap7_func.sdc
+export SDC_FILE           = $(NLC_ROOT)/constraints/nlc_asap7_flow.sdc
+export NLC_CONSTRAINTS    = $(NLC_ROOT)/constraints
 
 # Map at the slow corner, flops and tree in LVT, SLVT only where timing asks
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT SLVT
 export DFF_LIB_FILE           = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+
+# The flow SDC sets no clock of its own, so ABC's delay target is given here
+export ABC_CLOCK_PERIOD_IN_PS = 943
 
 # The stock adder map (FAx1, HAxp5) and ABC's early pass give slow
 # multipliers at this clock, so both are left out.
