@@ -4,9 +4,12 @@
 # ------------------------------------------------------------------------------
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_CORES   ?= 4
 FLOW_VARIANT ?= base
 LEVELS       := nlc_asap7 nlc_sg13g2
+
+# Threads of each level's flow. Routing repeats exactly only at a fixed count.
+FLOW_CORES_nlc_asap7  ?= 8
+FLOW_CORES_nlc_sg13g2 ?= 4
 
 # K of each level, as its design file gives it to sign-off
 terms_of          = $(shell sed -n 's/.*"NLC_TERMS": *\([0-9]*\).*/\1/p' designs/$1.json)
@@ -17,6 +20,7 @@ kit_of     = $(if $(filter nlc_asap7,$1),asap7,sg13g2)
 platform_of = $(if $(filter nlc_asap7,$1),asap7,ihp-sg13g2)
 work_of    = $(CURDIR)/build/$1
 results_of = $(call work_of,$1)/results/$(call platform_of,$1)/$1/$(FLOW_VARIANT)
+eco_results_of = $(call work_of,$1)/results/$(call platform_of,$1)/$1/eco
 
 # The platform overwrites DONT_USE_CELLS, so the list is given on the command
 # line. DFFHQx4 has no scan twin and must never be mapped.
@@ -31,9 +35,9 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(call kit_of,$1)/config.mk \
 	WORK_HOME=$(call work_of,$1) \
 	FLOW_HOME=$(FLOW_HOME) \
-	NUM_CORES=$(FLOW_CORES) \
+	NUM_CORES=$(FLOW_CORES_$1) \
 	NLC_TERMS=$(TERMS_$1) \
-	FLOW_VARIANT=$(FLOW_VARIANT) \
+	FLOW_VARIANT=$(if $2,$2,$(FLOW_VARIANT)) \
 	OPENROAD_EXE=$(shell command -v openroad) \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys) \
@@ -84,3 +88,32 @@ $(addsuffix -check-place,$(LEVELS)): %-check-place: %-gplace
 
 .PHONY: flow-ci
 flow-ci: $(addsuffix -check-place,$(LEVELS))
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+
+# The routed database is repaired with the parasitics that the sign-off
+# command extracted from it (build/signoff-pre), routed again where it
+# changed, and written as the variant eco, from which the final report and
+# the GDS are made.
+spef_slow_nlc_asap7  = SS
+spef_fast_nlc_asap7  = FF
+spef_slow_nlc_sg13g2 = slow_1p08V_125C
+spef_fast_nlc_sg13g2 = fast_1p32V_m40C
+
+# Setup margin of the ECO, in the SDC's unit
+ECO_MARGIN_nlc_asap7  = 3
+ECO_MARGIN_nlc_sg13g2 = 0.03
+
+.PHONY: $(addsuffix -eco,$(LEVELS))
+$(addsuffix -eco,$(LEVELS)): %-eco:
+	mkdir -p $(call eco_results_of,$*)
+	+$(call orfs,$*,eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(call results_of,$*)/6_final.odb \
+		ECO_OUT=$(call eco_results_of,$*)/6_1_fill.odb \
+		ECO_SPEF_SLOW=$(CURDIR)/build/signoff-pre/$*/parasitics/$(spef_slow_$*).spef \
+		ECO_SPEF_FAST=$(CURDIR)/build/signoff-pre/$*/parasitics/$(spef_fast_$*).spef \
+		ECO_SETUP_MARGIN=$(ECO_MARGIN_$*)
+	cp $(call results_of,$*)/6_1_fill.sdc $(call eco_results_of,$*)/6_1_fill.sdc
+	+$(call orfs,$*,eco) do-6_report do-gds

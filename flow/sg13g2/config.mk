@@ -20,12 +20,18 @@ export VERILOG_FILES      = $(filter-out %/nlc_clock_gate.sv,$(sort $(wildcard $
 export VERILOG_DEFINES    = -DNLC_TERMS=$(NLC_TERMS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS   = --threads 4
-export SDC_FILE           = $(NLC_ROOT)/constraints/nlc_sg13g2_func.sdc
+export SDC_FILE           = $(NLC_ROOT)/constraints/nlc_sg13g2_flow.sdc
+export NLC_CONSTRAINTS    = $(NLC_ROOT)/constraints
 
 # Map at the slow corner with ABC's area script, which still maps for delay
 # and gives faster logic here than the speed script.
 export LIB_FILES              = $(SLOW_LIB_FILES)
 export ABC_AREA               = 1
+
+# The flow SDC sets no clock of its own, so ABC's delay target is given here.
+# The stock rule read it from the SDC in ns as 5.71, which makes ABC map for
+# least delay. That value is kept, since the netlists of the runs came from it.
+export ABC_CLOCK_PERIOD_IN_PS = 5.71
 
 # ABC's buffers are removed at the floorplan and repair buffers anew
 export REMOVE_ABC_BUFFERS = 1
@@ -39,6 +45,9 @@ export SYNTH_ARGS = -noabc
 # ==============================================================================
 
 export CORNERS = slow fast
+
+# Via resistances as in the technology LEF
+export LAYER_PARASITICS_FILE = $(NLC_ROOT)/flow/scripts/layer_rc_sg13g2.tcl
 
 # ==============================================================================
 # Floorplan
@@ -93,5 +102,9 @@ export POST_CTS_TCL           = $(NLC_ROOT)/flow/scripts/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export NLC_CLOCK_FANOUT       = 8
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0
+# The correlator sums read 0.18 ns worse after routing than at global route,
+# and sign-off extraction another 0.3 ns worse (runs r05, r06), so repair
+# aims above zero.
+export SETUP_SLACK_MARGIN     = 0.2
