@@ -6,14 +6,17 @@
 include = "signoff/nlc_asap7.limits.toml"
 design  = "designs/nlc_asap7.json"
 
-# A run on an earlier database names its stage, as in -D stage=3_place
+# A run on an earlier database names its stage, as in -D stage=3_place. The
+# signed-off layout is the ECO's (variant eco); the flow's own routed layout
+# is judged with -D variant=base.
 [vars]
-stage = "6_final"
+stage   = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/nlc_asap7/results/asap7/nlc_asap7/base/1_2_yosys.v"
-odb   = "build/nlc_asap7/results/asap7/nlc_asap7/base/$stage.odb"
-gds   = "build/nlc_asap7/results/asap7/nlc_asap7/base/6_final.gds"
+odb   = "build/nlc_asap7/results/asap7/nlc_asap7/$variant/$stage.odb"
+gds   = "build/nlc_asap7/results/asap7/nlc_asap7/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

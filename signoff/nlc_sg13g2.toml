@@ -6,14 +6,17 @@
 include = "signoff/nlc_sg13g2.limits.toml"
 design  = "designs/nlc_sg13g2.json"
 
-# A run on an earlier database names its stage, as in -D stage=3_place
+# A run on an earlier database names its stage, as in -D stage=3_place. The
+# signed-off layout is the ECO's (variant eco); the flow's own routed layout
+# is judged with -D variant=base.
 [vars]
-stage = "6_final"
+stage   = "6_final"
+variant = "eco"
 
 [files]
 synth = "build/nlc_sg13g2/results/ihp-sg13g2/nlc_sg13g2/base/1_2_yosys.v"
-odb   = "build/nlc_sg13g2/results/ihp-sg13g2/nlc_sg13g2/base/$stage.odb"
-gds   = "build/nlc_sg13g2/results/ihp-sg13g2/nlc_sg13g2/base/6_final.gds"
+odb   = "build/nlc_sg13g2/results/ihp-sg13g2/nlc_sg13g2/$variant/$stage.odb"
+gds   = "build/nlc_sg13g2/results/ihp-sg13g2/nlc_sg13g2/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
