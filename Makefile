@@ -30,6 +30,7 @@ place-checks-%:
 	$(MAKE) early-$*
 	$(MAKE) floorplan-check-$*
 	$(MAKE) scan-shift-$*
+	$(MAKE) faults-$*
 
 test: ci
 
@@ -75,16 +76,29 @@ floorplan-check-%: %-gplace
 scan-shift-%: %-gplace
 	bash scripts/scan_shift/run.sh $* $(call results_of,$*)/3_3_place_gp.odb
 
+# Every project check on a bad input made from the placed database or the RTL
+faults-%: %-gplace
+	bash scripts/faults/run.sh $*
+
 # ==============================================================================
 # Sign-off
 # ==============================================================================
 
 signoff: $(addprefix signoff-,$(LEVELS))
 
+SIGNOFF_JOBS ?= 6
+
+# A level goes to GDS, the sign-off command extracts the routed layout, the
+# ECO repairs it with those parasitics, and the whole sign-off run and the
+# project's own checks judge the ECO's layout. Their logs and verdicts are
+# left in build/checks/LEVEL.
 signoff-%: %-finish
-	$(SIGNOFF) run signoff/$*.toml --out build/signoff/$*
-	bash scripts/check_floorplan.sh $*
-	bash scripts/scan_shift/run.sh $* $(call results_of,$*)/6_final.odb
+	mkdir -p build/checks/$*
+	$(SIGNOFF) run signoff/$*.toml --only parasitics -D variant=base -j $(SIGNOFF_JOBS) --out build/signoff-pre/$*
+	$(MAKE) $*-eco
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* 2>&1 | tee build/checks/$*/signoff.log; \
+	bash scripts/own_checks.sh $*; own=$$?; \
+	grep -q "^SIGNOFF PASS" build/checks/$*/signoff.log && [ $$own -eq 0 ]
 
 # Placement picture of the README (doc/images), from the placed ASAP7 level
 picture: nlc_asap7-place
@@ -92,4 +106,5 @@ picture: nlc_asap7-place
 		xvfb-run -a openroad -no_splash -gui scripts/picture/layout_picture.tcl
 
 clean:
-	rm -rf build/nlc_asap7 build/nlc_sg13g2 build/signoff build/signoff-ci build/signoff-early
+	rm -rf build/nlc_asap7 build/nlc_sg13g2 build/signoff build/signoff-pre build/signoff-ci build/signoff-early \
+		build/checks build/faults build/scan_shift build/four_state

@@ -40,6 +40,10 @@ set ::failed 0
 set odb_file   [setting CHECK_ODB [setting RESULTS_DIR]/3_3_place_gp.odb]
 set sites_path [setting CHECK_SITES [setting RESULTS_DIR]/slice_sites.txt]
 
+# The starting utilization is judged on the placed database only, since
+# repair and the tree add cells afterwards.
+set stage [setting CHECK_STAGE placed]
+
 if { ![file exists $odb_file] || [setting PLATFORM] eq "" } {
   verdict 0 database "$odb_file or the level's settings are missing"
   finish
@@ -116,10 +120,40 @@ foreach inst [$block getInsts] {
 }
 set core_area   [expr { [$core dx] * [$core dy] / $dbu / $dbu }]
 set utilization [expr { 100.0 * $logic_area / $core_area }]
-verdict [expr { abs($utilization - $target_utilization) <= $utilization_margin }] utilization \
-  [format "%.2f%% of %.1f um2, target %.0f%% within %.1f, %d plain flops at scan area, buffers add %.2f%%" \
-    $utilization $core_area $target_utilization $utilization_margin $plain_flops \
-    [expr { 100.0 * $buffer_area / $core_area }]]
+set utilization_detail [format "%.2f%% of %.1f um2, target %.0f%% within %.1f, %d plain flops at scan area, buffers add %.2f%%" \
+  $utilization $core_area $target_utilization $utilization_margin $plain_flops \
+  [expr { 100.0 * $buffer_area / $core_area }]]
+if { $stage eq "placed" } {
+  verdict [expr { abs($utilization - $target_utilization) <= $utilization_margin }] utilization $utilization_detail
+} else {
+  puts "NOTE  utilization $utilization_detail, not judged after repair"
+}
+
+# ------------------------------------------------------------------------------
+# Threshold voltage
+# ------------------------------------------------------------------------------
+
+# ASAP7 allows at most 32% of the cells in SLVT. Physical-only cells (taps,
+# fillers, decaps) are not counted.
+if { [setting PLATFORM] eq "asap7" } {
+  set slvt_limit 32.0
+  set counted 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] in $physical || [string match "FILLER*" [$master getName]]
+         || [string match "DECAP*" [$master getName]] || [string match "TAPCELL*" [$master getName]] } {
+      continue
+    }
+    incr counted
+    if { [string match "*_SL" [$master getName]] } {
+      incr slvt
+    }
+  }
+  set slvt_share [expr { $counted > 0 ? 100.0 * $slvt / $counted : 100.0 }]
+  verdict [expr { $counted > 0 && $slvt_share <= $slvt_limit }] slvt \
+    [format "%.1f%% of %d cells in SLVT (%d), limit %.0f%%" $slvt_share $counted $slvt $slvt_limit]
+}
 
 # ------------------------------------------------------------------------------
 # Outline

@@ -45,7 +45,7 @@ fi
 [ -n "$odb" ] && [ -f "$odb" ] || fail "no stitched database found"
 odb=$(realpath "$odb")
 
-out=$root/build/scan_shift/$level
+out=${SCAN_SHIFT_OUT:-$root/build/scan_shift/$level}
 rm -rf "$out"
 mkdir -p "$out"
 cd "$out" || fail "cannot enter $out"
