@@ -10,7 +10,7 @@ JOBS    ?= 3
 
 include flow/flow.mk
 
-.PHONY: all ci ci-parallel test cases picture model-test four-state bench mutants early floorplan-check signoff clean
+.PHONY: all ci ci-parallel test cases picture model-test four-state bench mutants early floorplan-check signoff handoff clean
 
 all: ci
 
@@ -52,11 +52,11 @@ cases:
 four-state:
 	bash scripts/four_state/run.sh $(TERMS_nlc_asap7) $(TERMS_nlc_sg13g2)
 
-# Bench and mutants on RTL, through the sign-off command
+# Bench, coverage and mutants on RTL, through the sign-off command
 bench: $(addprefix bench-,$(LEVELS))
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff-ci/$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff-ci/$*
 
 # ==============================================================================
 # Placement checks
@@ -100,6 +100,23 @@ signoff-%: %-finish
 	bash scripts/own_checks.sh $*; own=$$?; \
 	grep -q "^SIGNOFF PASS" build/checks/$*/signoff.log && [ $$own -eq 0 ]
 
+# Hand-off views of a signed-off level: GDS, LEF, Liberty and SPEF at the
+# slow and fast corners, netlist and SDC of both modes, in build/handoff/LEVEL.
+handoff: $(addprefix handoff-,$(LEVELS))
+
+handoff-%:
+	rm -rf build/handoff/$*
+	mkdir -p build/handoff/$*
+	+$(foreach corner,slow fast,$(call orfs,$*,eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl \
+		RUN_LOG_NAME_STEM=handoff_$(corner) HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(CURDIR)/build/handoff/$* \
+		HANDOFF_ODB=$(call eco_results_of,$*)/6_final.odb \
+		HANDOFF_SPEF=$(CURDIR)/build/signoff/$*/parasitics/$(spef_$(corner)_$*).spef \
+		HANDOFF_SDC=$(CURDIR)/constraints/$*_func.sdc &&) true
+	cp $(call eco_results_of,$*)/6_final.gds build/handoff/$*/megrez_nlc.gds
+	$(foreach corner,slow fast,cp build/signoff/$*/parasitics/$(spef_$(corner)_$*).spef build/handoff/$*/megrez_nlc_$(corner).spef &&) true
+	cp constraints/$*_func.sdc constraints/$*_shift.sdc build/handoff/$*/
+	ls -l build/handoff/$*
+
 # Placement picture of the README (doc/images), from the placed ASAP7 level
 picture: nlc_asap7-place
 	PICTURE_ODB=$(call results_of,nlc_asap7)/3_place.odb PICTURE_OUT=doc/images/nlc_asap7_place.png PICTURE_WIDTH=600 \
@@ -107,4 +124,4 @@ picture: nlc_asap7-place
 
 clean:
 	rm -rf build/nlc_asap7 build/nlc_sg13g2 build/signoff build/signoff-pre build/signoff-ci build/signoff-early \
-		build/checks build/faults build/scan_shift build/four_state
+		build/checks build/faults build/scan_shift build/four_state build/handoff

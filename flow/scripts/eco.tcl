@@ -23,15 +23,18 @@ set block [ord::get_db_block]
 
 # One SPEF for each corner, written by the sign-off extraction of this very
 # database. Its names may use another divider than the timer.
-foreach corner $::env(CORNERS) {
-  set spef $::env(ECO_SPEF_[string toupper $corner])
-  if {![file exists $spef]} {
-    error "ECO: no parasitics for corner $corner at $spef"
+proc read_corner_spefs {} {
+  foreach corner $::env(CORNERS) {
+    set spef $::env(ECO_SPEF_[string toupper $corner])
+    if {![file exists $spef]} {
+      error "ECO: no parasitics for corner $corner at $spef"
+    }
+    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+    log_cmd read_spef -corner $corner $spef
+    sta::set_path_divider /
   }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  log_cmd read_spef -corner $corner $spef
-  sta::set_path_divider /
 }
+read_corner_spefs
 
 proc report_state {label} {
   puts "ECO $label"
@@ -85,6 +88,12 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 log_cmd global_route -start_incremental
+
+# Nets that repair creates or changes have no sign-off parasitics, so they
+# are estimated from global routing, and every other net keeps its SPEF.
+# Without the estimate a new buffer's net counted as no load at all.
+log_cmd estimate_parasitics -global_routing
+read_corner_spefs
 
 # scan_en and any other net over a slew, load or fanout limit
 repair_design_helper
