@@ -10,7 +10,7 @@ JOBS    ?= 3
 
 include flow/flow.mk
 
-.PHONY: all ci ci-parallel test cases picture model-test four-state bench mutants early floorplan-check signoff handoff clean
+.PHONY: all ci ci-parallel test cases picture model-test four-state bench mutants early floorplan-check signoff handoff routed-pictures clean
 
 all: ci
 
@@ -116,6 +116,15 @@ handoff-%:
 	$(foreach corner,slow fast,cp build/signoff/$*/parasitics/$(spef_$(corner)_$*).spef build/handoff/$*/megrez_nlc_$(corner).spef &&) true
 	cp constraints/$*_func.sdc constraints/$*_shift.sdc build/handoff/$*/
 	ls -l build/handoff/$*
+
+# Routed layout and global-route congestion of each level's final layout,
+# scaled down from the flow's final report (runs/)
+routed-pictures: $(addprefix routed-pictures-,$(LEVELS))
+
+routed-pictures-%:
+	$(foreach view,routing congestion,convert \
+		$(call work_of,$*)/reports/$(call platform_of,$*)/$*/eco/final_$(view).webp.png \
+		-resize 800x -colors 128 -strip runs/$*_final_$(view).png &&) true
 
 # Placement picture of the README (doc/images), from the placed ASAP7 level
 picture: nlc_asap7-place

@@ -76,7 +76,8 @@ case names are those of ``tests/cases``, and flow runs are recorded in
      - High
      - Leak term formed between updates, third-order products in two
        stages, selects replicated per slice group.
-     - Placed timing at the slow corner of both levels (``runs/``).
+     - Sign-off timing at the slow corner of both levels after routing and
+       the ECO (``runs/``, r09 and r10).
    * - R8
      - Utilization was sized before the scan swap.
      - Medium

@@ -162,3 +162,53 @@ the first column.
      - 0 (router)
      - 7,229
      - 56,166 without fill
+   * - r08
+     - nlc_asap7, 7, k7
+     - whole sign-off run
+     - -0.33 ps
+     - 1 endpoint, -0.33 ps
+     - +5.2 ps
+     - 0
+     - 0 (drc, lvs pass)
+     - 7,188.5
+     - 51,913 at synthesis
+   * - r09
+     - nlc_sg13g2, 4, base
+     - detailed placement
+     - -0.35 ns
+     - -3.99 ns
+     -
+     -
+     -
+     -
+     -
+   * - r09
+     - nlc_sg13g2, 4, base
+     - global routing
+     - +0.11 ns
+     - 0
+     - met
+     - 0
+     -
+     -
+     -
+   * - r09
+     - nlc_sg13g2, 4, base
+     - final, sign-off extraction
+     - -0.204 ns
+     - -0.774 ns
+     - +0.040 ns
+     - 0
+     - 0 (router)
+     -
+     -
+   * - r09
+     - nlc_sg13g2, 4, eco
+     - ECO, whole sign-off run
+     - +0.031 ns
+     - 0
+     - +0.056 ns
+     - 0
+     - 0 (drc, lvs pass)
+     - 656,622
+     - 80,653 at synthesis, 39,501 logic
