@@ -102,8 +102,10 @@ spef_fast_nlc_asap7  = FF
 spef_slow_nlc_sg13g2 = slow_1p08V_125C
 spef_fast_nlc_sg13g2 = fast_1p32V_m40C
 
-# Setup margin of the ECO, in the SDC's unit
-ECO_MARGIN_nlc_asap7  = 3
+# Setup margin of the ECO, in the SDC's unit. Routing the changed nets
+# again moves their neighbours too: at 3 ps an ASAP7 path that the ECO had
+# left above the margin ended 1 ps short (r10).
+ECO_MARGIN_nlc_asap7  = 10
 ECO_MARGIN_nlc_sg13g2 = 0.03
 
 .PHONY: $(addsuffix -eco,$(LEVELS))
