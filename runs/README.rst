@@ -212,3 +212,43 @@ the first column.
      - 0 (drc, lvs pass)
      - 656,622
      - 80,653 at synthesis, 39,501 logic
+   * - r10
+     - nlc_asap7, 7, base
+     - detailed placement
+     - -4.51 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r10
+     - nlc_asap7, 7, base
+     - final, sign-off extraction
+     - -4.45 ps
+     - -12.05 ps
+     - +5.24 ps
+     - 0
+     - 0 (router)
+     -
+     -
+   * - r10
+     - nlc_asap7, 7, eco (margin 3 ps)
+     - ECO, whole sign-off run
+     - -1.03 ps
+     - 1 endpoint, -1.03 ps
+     - met
+     - 0
+     - 0 (drc, lvs pass)
+     - 7,179.2
+     -
+   * - r10
+     - nlc_asap7, 7, eco (margin 10 ps)
+     - ECO, whole sign-off run
+     - +6.27 ps
+     - 0
+     - +6.99 ps
+     - 0
+     - 0 (drc, lvs pass)
+     - 7,179.3
+     - 51,913 at synthesis, 48,929 logic
