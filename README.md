@@ -117,7 +117,7 @@ sign-off command `signoff`, which is the project's sign-off. Only
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes |
 | `model/` | Reference model, case generator and its tests |
 | `rtl/` | Synthesizable RTL, one module per file |
 | `tb/` | Testbench |
