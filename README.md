@@ -52,6 +52,9 @@ Open, with figures in `signoff/pending`:
   about 29,000 (within the sign-off size limit of 1.5 times).
 - IHP misses the placement aim: -0.35 ns at detailed placement against
   -0.29 ns. It is met from the tree on.
+- `make signoff` has run in its parts (each level's flow to GDS, then
+  `make signoff-LEVEL`, and on ASAP7 the ECO and the recorded run again at
+  the raised margin), not yet in one run from a clean checkout.
 
 ## Targets and results
 
