@@ -40,6 +40,11 @@ K was set from the first synthesis to come nearest these figures. At the
 plan's K of 10 and 6 the levels gave 67,694 and 44,335 logic cells, so K is
 7 on ASAP7 and 4, the smallest allowed, on IHP (``runs/``).
 
+Trial synthesis corrects the planned size of the IHP level. At K = 4 it
+gives 31,686 logic cells with the flow's early ABC pass and 39,501 without
+it (runs r01 and r03), and the level is built without that pass, so its
+planned size is about 39,500 logic cells.
+
 2 Ports
 =======
 
@@ -450,8 +455,30 @@ synchronizer's first stage.
 ============
 
 The outline is a 2:1 rectangle with the long edge south, toward the data
-path. The core is sized so that the synthesized netlist, with every
-flip-flop counted at its scan cell's area, fills 58% of it.
+path. It was sized once, from the scan netlist of the RTL at its freeze
+(commit 366877c), and is fixed in the floorplan script, so that a later
+netlist change cannot move it. The core was made large enough for the
+synthesized netlist, with every flip-flop counted at its scan cell's area
+and without buffers, to fill 58% of it. The die adds a margin of four rows
+(ASAP7) or two rows (IHP) on the south and north edges for the pins'
+escapes, and is twice as wide as it is high. The west margin is an even
+number of sites, because the ASAP7 M1 tracks repeat every two sites.
+
+The frozen outline is given in the following table.
+
+========== ============ ============== ==================== ========== ===========
+Level      Netlist area Die (um)       Core (um)            Core area  Utilization
+           (um2)                       x0 y0 x1 y1          (um2)      at freeze
+========== ============ ============== ==================== ========== ===========
+nlc_asap7  6,631.5      154.44 x 77.22 0.972 1.080          11,434.2   58.00%
+                                       153.306 76.140
+nlc_sg13g2 579,535.7    1436.4 x 718.2 6.720 7.560          999,274    57.99%
+                                       1428.000 710.640
+========== ============ ============== ==================== ========== ===========
+
+The die areas, 11,926 um2 and 1,031,623 um2, are the sign-off limits on
+``die_area_um2``. The floorplan check reports the utilization that the
+current netlist starts at within this outline.
 
 The stream and coefficient pins lie on the south edge in order of
 significance from the west end. At each significance s from 0 to 15 come the

@@ -252,3 +252,13 @@ the first column.
      - 0 (drc, lvs pass)
      - 7,179.3
      - 51,913 at synthesis, 48,929 logic
+   * - r11
+     - nlc_sg13g2, 4, base of r09
+     - final report against sign-off extraction
+     - -0.204 ns (was +0.081)
+     - -0.774 ns
+     - +0.027 ns
+     -
+     -
+     -
+     -

@@ -77,3 +77,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_loop_latency_cycles"
 max    = 9
+
+# outline at RTL freeze, 154.44 x 77.22 um: 2:1 at 58% starting utilization with scan cells
+[[goal]]
+figure = "die_area_um2"
+max    = 11926

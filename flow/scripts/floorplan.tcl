@@ -1,23 +1,11 @@
 # ==============================================================================
 # floorplan.tcl
-# Die and core sized from the scan netlist
+# Frozen outline, rows, tracks and pins
 # ==============================================================================
-
-set target_utilization 0.58
-set outline_ratio      2.0
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-
-foreach lib [$db getLibs] {
-  set site [$lib findSite $::env(PLACE_SITE)]
-  if { $site ne "NULL" } {
-    break
-  }
-}
-set site_um [expr { double([$site getWidth]) / $dbu }]
-set row_um  [expr { double([$site getHeight]) / $dbu }]
 
 # ------------------------------------------------------------------------------
 # Netlist area with scan cells, without buffers
@@ -77,29 +65,24 @@ set logic_area [expr { $logic_area / ($dbu * $dbu) }]
 # Outline
 # ------------------------------------------------------------------------------
 
-# A margin of a few rows all round leaves room for the pins' escapes.
-if { $::env(PLATFORM) eq "asap7" } {
-  set margin [expr { 4 * $row_um }]
-} else {
-  set margin [expr { 2 * $row_um }]
+# The outline was frozen with the RTL, from the scan netlist at 58% and 2:1,
+# so that a later netlist change cannot move it. The utilization that the
+# netlist starts at is still reported against it.
+set outlines [dict create \
+  asap7      {die {0 0 154.440 77.220}   core {0.972 1.080 153.306 76.140}} \
+  ihp-sg13g2 {die {0 0 1436.400 718.200} core {6.720 7.560 1428.000 710.640}}]
+if { ![dict exists $outlines $::env(PLATFORM)] } {
+  utl::error FLW 702 "No frozen outline for platform $::env(PLATFORM)."
 }
+set die_area  [dict get $outlines $::env(PLATFORM) die]
+set core_area [dict get $outlines $::env(PLATFORM) core]
 
-# A 2:1 die of height H around a core with margin m holds (2H - 2m)(H - 2m)
-# of core, which is solved for H and then rounded to whole rows and sites.
-set core_area   [expr { $logic_area / $target_utilization }]
-set die_height  [expr { (6.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $core_area)) / 4.0 }]
-set core_rows   [expr { round(($die_height - 2.0 * $margin) / $row_um) }]
-set core_height [expr { $core_rows * $row_um }]
-set die_height  [expr { $core_height + 2.0 * $margin }]
-set die_width   [expr { $outline_ratio * $die_height }]
-set core_width  [expr { round($core_area / $core_height / $site_um) * $site_um }]
-
-# The west margin is an even number of sites, because ASAP7's M1 tracks
-# repeat every two sites, and the east margin takes the rest.
-set core_west   [expr { 2.0 * floor(($die_width - $core_width) / 4.0 / $site_um) * $site_um }]
-
-set die_area  [list 0 0 $die_width $die_height]
-set core_area [list $core_west $margin [expr { $core_west + $core_width }] [expr { $margin + $core_height }]]
+lassign $die_area die_west die_south die_east die_north
+lassign $core_area core_west core_south core_east core_north
+set die_width   [expr { $die_east - $die_west }]
+set die_height  [expr { $die_north - $die_south }]
+set core_width  [expr { $core_east - $core_west }]
+set core_height [expr { $core_north - $core_south }]
 
 utl::report [format "Netlist area with scan cells, without buffers %.1f um2, %d flip-flops" $logic_area $flop_count]
 utl::report [format "Die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \

@@ -46,8 +46,13 @@ export SYNTH_ARGS = -noabc
 
 export CORNERS = slow fast
 
-# Via resistances as in the technology LEF
+# Via resistances as in the technology LEF, and capacitance scaled by corner
+# as the sign-off extraction scales it. The wire estimates and the final
+# report's SPEF both take the factors. Read at nominal capacitance, the
+# report's setup slack was 0.28 ns better than sign-off's (run r11).
+export NLC_CAP_SCALE         = slow 1.12 fast 0.88
 export LAYER_PARASITICS_FILE = $(NLC_ROOT)/flow/scripts/layer_rc_sg13g2.tcl
+export PRE_FINAL_REPORT_TCL  = $(NLC_ROOT)/flow/scripts/spef_corners.tcl
 
 # ==============================================================================
 # Floorplan
