@@ -41,9 +41,13 @@ test: ci
 model-test:
 	$(PYTHON) model/test_model.py
 
+# Clock period of a level's design file, clock 0 for clk and 1 for ring_clk
+period_of = $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/$1.json"))["clocks"][$2]["period_ns"])')
+
 cases:
-	$(PYTHON) model/gen_cases.py --terms $(TERMS_nlc_asap7) --out tests/cases/k$(TERMS_nlc_asap7)
-	$(PYTHON) model/gen_cases.py --terms $(TERMS_nlc_sg13g2) --out tests/cases/k$(TERMS_nlc_sg13g2)
+	$(foreach level,$(LEVELS),$(PYTHON) model/gen_cases.py --terms $(TERMS_$(level)) \
+		--clock-period $(call period_of,$(level),0) --ring-period $(call period_of,$(level),1) \
+		--out tests/cases/k$(TERMS_$(level)) &&) true
 
 # ==============================================================================
 # Function

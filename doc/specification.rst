@@ -163,7 +163,9 @@ Each frame that is accumulated gives correlator k the product
 loads ``acc(k) = x(k)``. Every later frame sets
 ``acc(k) = sat_32(acc(k) + x(k))``. Since ``|e| <= 2^16`` and an accumulation
 holds at most 2^14 frames, a sum stays within 2^30 and the saturation is a
-guard that in-range operation never reaches. Every correlator updates its 32-bit sum in
+guard that in-range operation never reaches. The testbench case
+``full_scale`` drives a sum to +2^30 and to -1,073,709,056, the two ends of
+the legal range. Every correlator updates its 32-bit sum in
 every cycle in which a frame is accumulated, so the block takes one frame per
 cycle.
 

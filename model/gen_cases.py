@@ -370,6 +370,52 @@ def case_saturation_off(terms, timing):
     return case
 
 
+# Raw samples at the negative limit give u = -128, so every basis word is
+# 1024 for a second-order term and -2048 for a third-order one. With taps of
+# -32 the filtered second-order terms are negative and the third-order ones
+# positive in every frame.
+FULL_RAW = -2048
+FULL_TAPS = (-32, -32, -32, -32)
+FULL_STEP = 16
+FULL_FRAMES = 14
+
+
+def case_full_scale(terms, timing):
+    frames = 1 << FULL_FRAMES
+    case = Case("full_scale", terms, timing, 2 * frames + 1600, 26, False,
+                "e = 2^16 and then -(2^16 - 2) through whole m = 14 "
+                "accumulations, so the sums reach +-2^30")
+    case.raw = [[FULL_RAW] * model.LANES for _ in range(case.cycles)]
+    open_loop(case)
+    case.write(0, workload_config(terms, taps=FULL_TAPS, step=FULL_STEP,
+                                  frames=FULL_FRAMES))
+
+    # The corrected stream turns to the positive limit after the third
+    # accumulation. One invalid corrected frame keeps the two pairs whose
+    # windows straddle the turn out of the sums.
+    core = case.simulate()
+    turn = core.snapshots[2].last + 1
+    for n in range(turn, case.cycles):
+        case.cor[n] = [32767] * model.LANES
+    case.cor_valid[turn] = 0
+    case.trim(4)
+
+    # Both accumulations must hold every frame at full scale
+    core = replay(case, SumRecorder(terms, Ring(terms, case.events)))
+    positive = frames * (1 << 16)
+    negative = frames * -((1 << 16) - 2)
+    for k in range(terms):
+        sign = -1 if model.TERM_TABLE[k][1] is None else 1
+        if core.sums[2][k] != sign * positive or \
+                core.sums[3][k] != sign * negative:
+            raise SystemExit(f"full_scale: term {k} sums "
+                             f"{core.sums[2][k]} and {core.sums[3][k]}")
+    print(f"full_scale     sums {positive} and {negative}, power "
+          f"{core.snapshots[2].power} and {core.snapshots[3].power}, "
+          f"status {core.snapshots[2].status} and {core.snapshots[3].status}")
+    return case
+
+
 def case_terms_alone(terms, timing):
     cycles = 3000 + (terms - 1) * (timing.spacing["write"] + 300)
     case = Case("terms_alone", terms, timing, cycles, 20, True,
@@ -545,7 +591,8 @@ def case_reset_slow(terms, timing):
 
 CASES = (case_workload, case_gaps, case_valids, case_cfg_mid,
          case_cfg_boundary, case_cfg_twice, case_cfg_same, case_m8_m14,
-         case_saturation, case_saturation_off, case_terms_alone,
+         case_saturation, case_saturation_off, case_full_scale,
+         case_terms_alone,
          case_enable_late, case_quiet, case_reset_mid)
 SLOW_CASES = (case_reset_slow,)
 

@@ -278,7 +278,9 @@ def test_case_files_ring_timing():
         nominal = gen.ring_ratio(clock, ring)
         slow = gen.ring_ratio(clock, gen.SLOW_FACTOR * ring)
         rows = read_index(terms)
-        assert sum(row[0] for row in rows.values()) < 125000, terms
+        # The cases' total length sets the bench time. full_scale alone holds
+        # two accumulations of 2^14 frames.
+        assert sum(row[0] for row in rows.values()) < 160000, terms
         for name, (cycles, updates, events, closed, ratio) in rows.items():
             assert ratio == (slow if name == "reset_slow" else nominal), name
             timing = gen.Timing(terms, ratio)

@@ -262,3 +262,13 @@ the first column.
      -
      -
      -
+   * - r12
+     - nlc_asap7, 7 and nlc_sg13g2, 4, RTL
+     - function checks, mutants
+     - 23 and 22 of 30 caught, unchanged
+     -
+     -
+     -
+     -
+     -
+     -

@@ -23,7 +23,7 @@ module megrez_nlc_tb;
   localparam int OUT_BITS   = 16 * K + 4;
   localparam int SNAP_BITS  = 16 * K + 140;
   localparam int IN_BITS    = 116;
-  localparam int MAX_LINES  = 1 << 15;
+  localparam int MAX_LINES  = 1 << 16;
   localparam int MAX_SNAPS  = 1024;
   localparam int MAX_EVENTS = 64;
 
@@ -1345,7 +1345,7 @@ module megrez_nlc_tb;
       "ring":   run_cases('{"cfg_mid", "cfg_same"}, 1.37);
       "stream": run_cases('{"gaps", "valids"}, 1.13);
       "config": run_cases('{"cfg_boundary", "cfg_twice"}, 1.29);
-      "limits": run_cases('{"saturation", "saturation_off", "m8_m14"}, 1.53);
+      "limits": run_cases('{"saturation", "saturation_off", "m8_m14", "full_scale"}, 1.53);
       "terms":  run_cases('{"terms_alone", "enable_late", "quiet"}, 1.71);
       "reset_mid": begin
         run_case("reset_mid");
