@@ -71,6 +71,7 @@ export SCAN_ENABLE_PIN  = SE
 # Chains 0 to 6 on clk, chain 7 on ring_clk
 export SCAN_CHAINS      = clk 7 ring_clk 1
 export SCAN_ASYNC_PORTS = rst_n ring_rst_n
+export SCAN_ORDER       = gate
 
 # ==============================================================================
 # Placement

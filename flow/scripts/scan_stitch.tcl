@@ -181,6 +181,33 @@ proc pin_height {port} {
   expr {([$box yMin] + [$box yMax]) / 2}
 }
 
+# With SCAN_ORDER = gate, each band is walked one clock net at a time, so
+# that a chain crosses between clock-gate branches once per branch. A hop
+# from an ungated leaf to a gated one needed hold buffers, since the gated
+# branches arrive about 30 ps later on ASAP7 (run r13).
+set scan_order [expr {[env_var_exists_and_non_empty SCAN_ORDER] ? $::env(SCAN_ORDER) : "location"}]
+set ::clock_net_of [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set ::clock_net_of [get_full_name [get_cells -of_objects $pin]] [get_full_name [get_nets -of_objects $pin]]
+}
+
+# Members grouped by clock net, the groups from south to north
+proc gate_groups {names} {
+  set members_of [dict create]
+  foreach name $names {
+    dict lappend members_of [dict get $::clock_net_of $name] $name
+  }
+  set groups {}
+  dict for {net members} $members_of {
+    set height 0
+    foreach name $members {
+      incr height [lindex [center $name] 1]
+    }
+    lappend groups [list [expr {$height / [llength $members]}] $members]
+  }
+  lmap group [lsort -integer -index 0 $groups] {lindex $group 1}
+}
+
 set chains [dict create]
 set first_chain 0
 dict for {clock count} $chains_of {
@@ -197,8 +224,16 @@ dict for {clock count} $chains_of {
   set size [expr {([llength $by_height] + $count - 1) / $count}]
   set index 0
   foreach port $ports {
-    set members [lrange $by_height [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
-    dict set chains [lindex $port 0] [walk [lmap item $members {lindex $item 0}]]
+    set members [lmap item [lrange $by_height [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] {lindex $item 0}]
+    if {$scan_order eq "gate"} {
+      set order {}
+      foreach group [gate_groups $members] {
+        lappend order {*}[walk $group]
+      }
+    } else {
+      set order [walk $members]
+    }
+    dict set chains [lindex $port 0] $order
     incr index
   }
   incr first_chain $count
