@@ -95,12 +95,12 @@ SIGNOFF_JOBS ?= 6
 # A level goes to GDS, the sign-off command extracts the routed layout, the
 # ECO repairs it with those parasitics, and the whole sign-off run and the
 # project's own checks judge the ECO's layout. Their logs and verdicts are
-# left in build/checks/LEVEL.
+# left in build/checks/LEVEL, and the run's figures in runs/signoff.csv.
 signoff-%: %-finish
 	mkdir -p build/checks/$*
 	$(SIGNOFF) run signoff/$*.toml --only parasitics -D variant=base -j $(SIGNOFF_JOBS) --out build/signoff-pre/$*
 	$(MAKE) $*-eco
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$* 2>&1 | tee build/checks/$*/signoff.log; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$* 2>&1 | tee build/checks/$*/signoff.log; \
 	bash scripts/own_checks.sh $*; own=$$?; \
 	grep -q "^SIGNOFF PASS" build/checks/$*/signoff.log && [ $$own -eq 0 ]
 
