@@ -90,6 +90,15 @@ log_cmd read_sdc $::env(NLC_SDC)
 
 log_cmd estimate_parasitics -placement
 repair_timing_helper
+
+# The slice registers are released before legalization, because repair can
+# widen one into its abutting neighbour and the placer moves no FIRM cell
+# (DPL-0033 on IHP, run r13). The floorplan check holds them near their sites.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 log_cmd detailed_placement
 check_placement -verbose
 
