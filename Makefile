@@ -104,22 +104,80 @@ signoff-%: %-finish
 	bash scripts/own_checks.sh $*; own=$$?; \
 	grep -q "^SIGNOFF PASS" build/checks/$*/signoff.log && [ $$own -eq 0 ]
 
-# Hand-off views of a signed-off level: GDS, LEF, Liberty and SPEF at the
-# slow and fast corners, netlist and SDC of both modes, in build/handoff/LEVEL.
+# ==============================================================================
+# Hand-off
+# ==============================================================================
+
+# Hand-off views of a signed-off level in build/handoff/LEVEL, written from the
+# ECO's database and the sign-off parasitics, and read back.
 handoff: $(addprefix handoff-,$(LEVELS))
 
+handoff_work = $(CURDIR)/build/handoff/work/$1
+
+# ORFS session with the level's settings, its logs kept in the work folder
+handoff_orfs = $(call orfs,$1,eco) WORK_HOME=$(call handoff_work,$1) NUM_CORES=4
+kit_setting  = $(shell $(call handoff_orfs,$1) -s print-$2 | sed -n 's/^$2: //p')
+
+handoff_spef = $(CURDIR)/build/signoff/$1/parasitics/$(spef_$2_$1).spef
+
+# Outline, signal pin layers and supply pin layers from the specification
+HANDOFF_DIE_nlc_asap7     = 154.44 77.22
+HANDOFF_DIE_nlc_sg13g2    = 1436.4 718.2
+HANDOFF_SIGNAL_nlc_asap7  = M2 M7
+HANDOFF_SIGNAL_nlc_sg13g2 = Metal2 Metal5
+HANDOFF_SUPPLY_nlc_asap7  = M8 M9
+HANDOFF_SUPPLY_nlc_sg13g2 = TopMetal1
+
+# ICG test enables held at 1 stop the timer's clock on ASAP7
+HANDOFF_FREE_SCAN_EN_nlc_asap7 = 1
+
+handoff_description_func  = Functional mode constraints for integration
+handoff_description_shift = Scan shift constraints for integration
+
 handoff-%:
-	rm -rf build/handoff/$*
-	mkdir -p build/handoff/$*
-	+$(foreach corner,slow fast,$(call orfs,$*,eco) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl \
-		RUN_LOG_NAME_STEM=handoff_$(corner) HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(CURDIR)/build/handoff/$* \
-		HANDOFF_ODB=$(call eco_results_of,$*)/6_final.odb \
-		HANDOFF_SPEF=$(CURDIR)/build/signoff/$*/parasitics/$(spef_$(corner)_$*).spef \
-		HANDOFF_SDC=$(CURDIR)/constraints/$*_func.sdc &&) true
+	rm -rf build/handoff/$* $(call handoff_work,$*)
+	mkdir -p build/handoff/$* $(call handoff_work,$*)
+
+	+$(foreach corner,slow fast,$(call handoff_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_arrival.tcl \
+		RUN_LOG_NAME_STEM=arrival_$(corner) HANDOFF_CORNER=$(corner) \
+		HANDOFF_ODB=$(call eco_results_of,$*)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$*,$(corner)) \
+		HANDOFF_SDC=$(CURDIR)/constraints/$*_func.sdc \
+		HANDOFF_ARRIVAL=$(call handoff_work,$*)/arrival_$(corner).txt > /dev/null &&) true
+	cat $(call handoff_work,$*)/arrival_slow.txt $(call handoff_work,$*)/arrival_fast.txt
+
+	$(foreach mode,func shift,$(foreach variant,handoff model,$(PYTHON) scripts/handoff/handoff_sdc.py \
+		--sdc constraints/$*_$(mode).sdc --description "$(handoff_description_$(mode))" \
+		--arrivals $(call handoff_work,$*)/arrival_slow.txt $(call handoff_work,$*)/arrival_fast.txt \
+		$(if $(filter model,$(variant)),--model --out $(call handoff_work,$*)/$*_$(mode)_model.sdc,--out build/handoff/$*/$*_$(mode).sdc) &&)) true
+
+	+$(foreach corner,slow fast,$(foreach mode,func shift,$(call handoff_orfs,$*) run \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_$(mode)_$(corner) \
+		HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) HANDOFF_DIR=$(CURDIR)/build/handoff/$* \
+		HANDOFF_ODB=$(call eco_results_of,$*)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$*,$(corner)) \
+		HANDOFF_SDC=$(call handoff_work,$*)/$*_$(mode)_model.sdc \
+		HANDOFF_FREE_SCAN_EN=$(if $(HANDOFF_FREE_SCAN_EN_$*),1,0) > /dev/null &&)) true
+
 	cp $(call eco_results_of,$*)/6_final.gds build/handoff/$*/megrez_nlc.gds
-	$(foreach corner,slow fast,cp build/signoff/$*/parasitics/$(spef_$(corner)_$*).spef build/handoff/$*/megrez_nlc_$(corner).spef &&) true
-	cp constraints/$*_func.sdc constraints/$*_shift.sdc build/handoff/$*/
-	ls -l build/handoff/$*
+	$(foreach corner,slow fast,cp $(call handoff_spef,$*,$(corner)) build/handoff/$*/megrez_nlc_$(corner).spef &&) true
+	$(call handoff_readback,$*) --out $(call handoff_work,$*)/readback
+
+# Read-back of the views: abstract, netlist, and each timing model with the
+# hand-off SDC against the flat sign-off timing
+handoff_readback = $(PYTHON) scripts/handoff/readback.py --level $1 --views build/handoff/$1 \
+	--tech-lef $(call kit_setting,$1,TECH_LEF) \
+	--slow-libs "$(call kit_setting,$1,SLOW_LIB_FILES)" --fast-libs "$(call kit_setting,$1,FAST_LIB_FILES)" \
+	--die $(HANDOFF_DIE_$1) --signal-layers $(HANDOFF_SIGNAL_$1) --supply-layers $(HANDOFF_SUPPLY_$1) \
+	--flat build/signoff/$1/timing --flat-corners $(spef_slow_$1) $(spef_fast_$1) \
+	--arrivals $(call handoff_work,$1)
+
+# The read-back on bad views: one pin moved to another edge of the LEF, and
+# each mode's fast model replaced by the slow one. It succeeds only if every
+# fault is caught.
+.PHONY: handoff-faults
+handoff-faults: $(addprefix handoff-faults-,$(LEVELS))
+
+handoff-faults-%:
+	$(call handoff_readback,$*) --out $(call handoff_work,$*)/faults --faults
 
 # Routed layout and global-route congestion of each level's final layout,
 # scaled down from the flow's final report (runs/)

@@ -7,34 +7,70 @@
 Megrez-NLC Integration Notes
 =====================================
 
-1 Views
-=======
+1 Design
+========
 
-Each level is handed over as one flat hard block. ``make handoff`` writes
-the views of a signed-off level to ``build/handoff/LEVEL``, as listed in the
+Megrez-NLC is handed over as one flat hard block for each product. Every
+instance estimates the nonlinearity of one ADC and returns K coefficients to
+that ADC's corrector. The products and their instances are given in the
 following table.
 
-======================== ==================================================
-File                     Contents
-======================== ==================================================
-``megrez_nlc.gds``       Layout, streamed from the final database
-``megrez_nlc.lef``       Abstract with pins and blockages
-``megrez_nlc_slow.lib``  Timing model at the slow corner
-``megrez_nlc_fast.lib``  Timing model at the fast corner
-``megrez_nlc_*.spef``    Parasitics of each corner, as signed off
-``megrez_nlc.v``         Final netlist with scan
-``nlc_*_func.sdc``       Constraints of the functional mode
-``nlc_*_shift.sdc``      Constraints of scan shift
-======================== ==================================================
+=========== =============================== ========= === ================
+Level       Product                         Instances K   Ring bits (L)
+=========== =============================== ========= === ================
+nlc_asap7   8-channel RF-sampling receiver  8         7   200
+nlc_sg13g2  2-channel radar digitizer       2         4   149
+=========== =============================== ========= === ================
 
-Each timing model is written in a session that holds only its own corner's
+Each instance is placed with its south edge facing its own ADC data path,
+because the stream and coefficient pins lie on that edge in order of
+significance (Megrez-NLC Nonlinearity Estimator, section 10). The west edge
+carries the clocks, resets, ring and scan pins. Each instance stands beside
+the ADC whose samples it takes.
+
+2 Views
+=======
+
+``make handoff`` writes the views of each level to ``build/handoff/LEVEL``
+from the ECO's final database and the sign-off parasitics, and reads them
+back (section 12). The files are listed in the following table.
+
+============================== =================================================
+File                           Contents
+============================== =================================================
+``megrez_nlc.gds``             Layout, streamed from the final database
+``megrez_nlc.lef``             Abstract with pins and blockages
+``megrez_nlc.v``               Final netlist with scan, without physical cells
+``megrez_nlc_slow.spef``       Sign-off parasitics, slow corner
+``megrez_nlc_fast.spef``       Sign-off parasitics, fast corner
+``megrez_nlc_func_slow.lib``   Timing model, functional mode, slow corner
+``megrez_nlc_func_fast.lib``   Timing model, functional mode, fast corner
+``megrez_nlc_shift_slow.lib``  Timing model, scan shift, slow corner
+``megrez_nlc_shift_fast.lib``  Timing model, scan shift, fast corner
+``nlc_*_func.sdc``             Constraints of the functional mode
+``nlc_*_shift.sdc``            Constraints of scan shift
+============================== =================================================
+
+Each model is written in a session that holds only its own corner's
 Liberty, so the fast model carries fast clock-to-output delays. The models
-are written from the functional SDC, whose driving cell on every input is
-part of the input arcs. The SDC files take the mean clock arrival at the
-port registers from the sign-off command's helper, which a chip-level flow
-must provide or replace by the figures in section 3.
+are written from the mode's constraints without the driving cell and the
+load, so the output arcs are tables over the load that the chip presents.
+The input setup and hold arcs are scalar, taken at an ideal input slew.
 
-2 Outline and pins
+The SDC files stand alone. The mean clock arrival enters as numbers, one
+set for each corner, measured on the final layout with the sign-off
+parasitics, and a comment line names the database and the SPEF. The
+variable ``nlc_corner`` (``slow`` or ``fast``) must be set before a file is
+read. Input delays are the budget plus the mean arrival, and output delays
+the budget minus the mean arrival, both against the plain clock, because the
+register outside the block is taken to be clocked at that mean arrival. The
+crossings inside the block are applied only where the netlist is linked,
+since the models already contain them.
+
+The models carry no derates of their own. The chip's 5% early and late
+derates on cell delays apply to the clock-to-output arcs as to any cell.
+
+3 Outline and pins
 ==================
 
 The outlines and supply pins are given in the following table. Signal pins
@@ -48,36 +84,129 @@ nlc_asap7   154.44 x 77.22    M2 to M7           M8, M9         M1, M2, M5, M6, 
 nlc_sg13g2  1436.4 x 718.2    Metal2 to Metal5   TopMetal1      Metal1, TopMetal1
 =========== ================= ================== ============== =========================
 
-The static IR drop was signed off with every supply pin shape as a feed.
-A chip grid that reaches fewer of them must be checked at the top.
+The ASAP7 level has 253 signal pins (227 south, 26 west) and the IHP level
+205 (179 south, 26 west). TopMetal2 is left to the chip on IHP.
 
-3 Clocks and port timing
-========================
+4 Clocks
+========
 
-Port delays are budgets against the mean arrival of each clock at the
-registers of its domain. The signed-off arrivals are given in the following
-table (slow corner, runs r09 and r10). The tree's insertion delay is part of
-the timing models, so a top-level tree must arrive at the block's clock pins
-early enough that these budgets hold.
+Every instance needs both clocks, which are asynchronous to each other. The
+ring clock period must not be shorter than the core clock period. The
+clocks are given in the following table.
 
-=========== ======== ================== =========================== ==========
-Level       Clock    Mean arrival       Port registers from mean    Limit
-=========== ======== ================== =========================== ==========
-nlc_asap7   clk      253.5 ps           19.7 ps (223 registers)     47.15 ps
-nlc_asap7   ring_clk 168.9 ps           14.8 ps (244 registers)     500 ps
-nlc_sg13g2  clk      1.804 ns           0.121 ns (177 registers)    0.3 ns
-nlc_sg13g2  ring_clk 1.409 ns           0.030 ns (191 registers)    0.4 ns
-=========== ======== ================== =========================== ==========
+=========== ======== ============ ============ =================================
+Level       Clock    Functional   Scan shift   Use
+=========== ======== ============ ============ =================================
+nlc_asap7   clk      943 ps       10 ns        Streams, estimator, coefficients
+nlc_asap7   ring_clk 10 ns        10 ns        Ring and handshake
+nlc_sg13g2  clk      5.71 ns      40 ns        Streams, estimator, coefficients
+nlc_sg13g2  ring_clk 20 ns        40 ns        Ring and handshake
+=========== ======== ============ ============ =================================
+
+Each clock has one tree inside the block from its west-edge pin. The
+insertion delay measured on the final layout is given in the following
+table. The mean arrival is taken over all registers of the clock, with the
+pin driven by the assumed buffer of section 5, whose own delay it includes.
+The range is the earliest and latest register arrival from the pin that the
+timing models hold. Both carry the 5% derates. ASAP7 figures are in ps and
+IHP figures in ns.
+
+=========== ======== ============= ============= ================ ================
+Level       Clock    Mean, slow    Mean, fast    Range, slow      Range, fast
+=========== ======== ============= ============= ================ ================
+nlc_asap7   clk      253.45        148.75        212.4 to 285.3   128.1 to 164.8
+nlc_asap7   ring_clk 168.91        99.93         140.6 to 185.7   84.2 to 114.0
+nlc_sg13g2  clk      1.804         0.791         1.463 to 1.749   0.671 to 0.810
+nlc_sg13g2  ring_clk 1.409         0.608         1.131 to 1.239  0.515 to 0.567
+=========== ======== ============= ============= ================ ================
+
+The chip's tree must reach the clock pins of the instances so that each
+instance's mean arrival lines up with the external registers of its
+streams, coefficients and ring hop. The port registers of band A lie within
+19.7 ps (ASAP7, clk) and 0.121 ns (IHP, clk) of the mean arrival at the
+slow corner (runs r10 and r09).
+
+5 Port timing
+=============
+
+Port delays are budgets against the mean clock arrival at the block's
+registers. They are given in the following table, in ps for ASAP7 and ns
+for IHP, for the functional mode. In scan shift every port has half the
+shift period.
+
+============================== ============ ============ ============ ============
+Ports                          ASAP7 max    ASAP7 min    IHP max      IHP min
+============================== ============ ============ ============ ============
+Stream inputs                  377          0            2.29         0
+Coefficient outputs            424          0            2.57         0
+scan_in, scan_out 0 to 6       471.5        0            2.855        0
+Ring inputs, ring_sdo          5000         0            10.0         0
+============================== ============ ============ ============ ============
 
 Every input is assumed to be driven by a mid-size buffer (BUFx4 on ASAP7,
-sg13g2_buf_4 on IHP), and every output to see 4 fF or 21 fF.
+sg13g2_buf_4 on IHP), and every output to see 4 fF or 21 fF. The resets
+``rst_n`` and ``ring_rst_n`` are bounded by one period of their clock into
+their synchronizers and carry no hold check.
 
-4 Scan
+6 Register ring
+===============
+
+The ring is chained across the instances of a product. The chip's ring
+controller drives ``ring_sdi`` of the first instance, each ``ring_sdo``
+drives ``ring_sdi`` of the next instance, and ``ring_sdo`` of the last
+instance returns to the controller. ``ring_clk``, ``ring_shift``,
+``ring_capture``, ``ring_update`` and ``ring_rst_n`` go to every instance
+in parallel, so one command acts on all instances at the same edge. The
+chain lengths are given in the following table.
+
+=========== ===================== =========== =============== =================
+Level       L = 17K + 81          Instances   Chain (bits)    Full shift
+=========== ===================== =========== =============== =================
+nlc_asap7   200                   8           1,600           16.0 us at 10 ns
+nlc_sg13g2  149                   2           298             5.96 us at 20 ns
+=========== ===================== =========== =============== =================
+
+A shift moves bit 0 of each instance out on its ``ring_sdo``, so after a
+capture the controller first receives the fields of the last instance,
+from bit 0 upward, then those of the one before it. A write shifts the
+whole chain and then asserts ``ring_update`` once, which loads every
+instance. The commands are sampled on the rising edge of ``ring_clk``
+(Megrez-NLC Nonlinearity Estimator, section 6.1), with capture winning
+over shift. The readback is defined only once the handshake that follows a
+coefficient update has ended, which takes about 10 ring cycles (section 7
+there).
+
+At the chain, the commands and ``ring_sdi`` have half a ring period before
+the mean ring clock arrival and no hold margin beyond zero, and
+``ring_sdo`` is driven from a register with half a ring period to the next
+instance. Each hop from one ``ring_sdo`` to the next ``ring_sdi`` is
+therefore a ring-clock path of one period at the chip, and its hold must be
+checked there with the instances' ring clock arrivals.
+
+7 Resets
+========
+
+Both resets are active low, asynchronous at the pin, and synchronized inside
+by two flip-flops. Both clocks must run during either reset. The minimum
+low times are given in the following table, worked out at the nominal
+clocks (Megrez-NLC Nonlinearity Estimator, section 8).
+
+=========== ========================= ============== ==============
+Reset       Minimum low time          ASAP7          IHP
+=========== ========================= ============== ==============
+rst_n       8 clk + 4 ring_clk        47.5 ns        125.7 ns
+ring_rst_n  4 ring_clk + 4 clk        43.8 ns        102.8 ns
+=========== ========================= ============== ==============
+
+After a core reset the coefficient port shows zero with the strobe low, and
+the first two accumulations run on the default configuration.
+
+8 Scan
 ======
 
-Scan runs in the ``shift`` mode at 10 ns on ASAP7 and 40 ns on IHP, with
-``scan_en`` held high. Chains 0 to 6 are on ``clk`` and chain 7 on
-``ring_clk``, with the lengths given in the following table. Chains are
+Scan runs in the ``shift`` mode, with ``scan_en`` held high and both clocks
+at the shift period of section 4. Chains 0 to 6 are on ``clk`` and chain 7
+on ``ring_clk``, with the lengths given in the following table. Chains are
 stitched by location. No chain ends on a synchronizer's first stage.
 
 =========== ==================================
@@ -90,3 +219,121 @@ nlc_sg13g2  401 x 6, 397, 344
 On ASAP7 the scan flip-flops give only an inverted output, so a chain of
 odd length inverts its data. The scan shift simulation in ``scripts/``
 gives the polarity of each chain.
+
+9 Supplies
+==========
+
+Each instance has one ``VDD`` and one ``VSS`` pin, with shapes on M8 and M9
+(ASAP7) or TopMetal1 (IHP). The chip grid must connect to every strap of
+both pins. The static IR drop of the block was signed off with every supply
+pin shape as a feed, so the chip's own drop up to the pins must stay within
+the share given in the following table.
+
+=========== ========== ======================== ======================
+Level       Limit      Block, worst rail        Left to the chip
+=========== ========== ======================== ======================
+nlc_asap7   2%         0.43% (VSS), run r10     1.57%
+nlc_sg13g2  3%         0.165% (VDD), run r09    2.835%
+=========== ========== ======================== ======================
+
+10 Power
+========
+
+The power of one instance comes from the sign-off power check on the
+testbench's workload run at the typical corner (``runs/signoff.csv``). The
+figures per instance and per product are given in the following table.
+
+=========== ====== ================= =========== ==================
+Level       Run    Per instance      Instances   Per product
+=========== ====== ================= =========== ==================
+nlc_asap7   r10    24.6 mW           8           196.9 mW
+nlc_sg13g2  r09    78.8 mW           2           157.6 mW
+=========== ====== ================= =========== ==================
+
+11 Coefficients and loop latency
+================================
+
+The corrector sees the coefficients on ``m_coef_tdata``, coefficient k at
+bits 16k+15 to 16k, and the strobe ``m_coef_tvalid``, high for exactly one
+``clk`` cycle in which the new set first appears. The port is registered
+and holds its value between updates. In steady state without gaps the strobe
+comes every 2^m cycles, 256 to 16,384 cycles for m from 8 to 14.
+
+The corrector must present the corrected frame of a raw frame six cycles
+after it, and should apply the coefficients that are on the port in the
+cycle in which it presents the corrected frame. The loop latency, from the
+last frame of an accumulation on the input pins to its coefficients on the
+output pins, is 8 cycles against a limit of 9 (workload runs of r09 and
+r10). The corrector's own delay adds to this.
+
+12 Terms
+========
+
+The first K entries of the term table are built, terms 0 to 6 on ASAP7 and
+0 to 3 on IHP. In the table, u0 is the current raw sample (its top eight
+bits) and u1 to u3 the samples before it (Megrez-NLC Nonlinearity
+Estimator, section 3.1). The terms are given in the following table.
+
+===== ========== ===== ========== ==========
+Term  Expression Order nlc_asap7  nlc_sg13g2
+===== ========== ===== ========== ==========
+0     u0^2       2     built      built
+1     u0^3       3     built      built
+2     u0 u1      2     built      built
+3     u0^2 u1    3     built      built
+4     u0 u1^2    3     built
+5     u0 u2      2     built
+6     u0^2 u2    3     built
+===== ========== ===== ========== ==========
+
+13 Read-back
+============
+
+``make handoff`` reads every view back after writing it and exits non-zero
+on any failure. The abstract is read with the kit's technology LEF and its
+outline, pin edges, pin layers and supply pin layers are compared with
+section 3. The netlist is linked against the kit's Liberty of the slow
+corner. Each model is timed in OpenSTA in a wrapper with the hand-off SDC of
+its mode at its corner, and its port slacks are compared with those of the
+flat sign-off run (``build/signoff/LEVEL/timing/MODE/CORNER``).
+
+The tolerance of that comparison is worked out for each port. The sign-off
+SDC times the port delays from the register nearest the mean, at its late
+arrival for the maximum and its early arrival for the minimum, while the
+hand-off SDC takes the mean. This spread s is measured at each corner. A
+model holds one delay where the flat run derates launch and capture apart
+by the derate d (0.05). For an output the check moves by d times the
+clock-to-output delay. For an input it moves by d times the tree L plus the
+data path D, and because the setup arc S equals D - L plus a setup time,
+D + L is at most 2L + abs(S). The tolerance is therefore s + d(2L + abs(S))
+for an input and s + d times the clock-to-output delay for an output, with L
+the model's latest tree delay. The resets, whose sign-off bound is a
+``set_max_delay`` without clock latency, and ports whose flat path ends on a
+clock-gate enable are reported but not compared.
+
+``make handoff-faults`` runs the read-back on a copy of the abstract with
+one south pin moved to the west edge and with each mode's slow model given
+as the fast one, and succeeds only if every fault is caught.
+
+The results of the functional mode are given in the following table, in ps
+for ASAP7 and ns for IHP. Each row gives the port with the worst flat slack
+and the port with the largest gap against its tolerance. The shift models
+give the same largest gaps.
+
+=========== ====== ====== ====================== ======= ======= ================ ====== =========
+Level       Corner Check  Worst port             Flat    Model   Largest gap at   Gap    Tolerance
+=========== ====== ====== ====================== ======= ======= ================ ====== =========
+nlc_asap7   slow   setup  m_coef_tdata[14]       156.5   146.4   ring_capture     44.5   49.2
+nlc_asap7   slow   hold   s_raw_tdata[6]         23.5    61.4    scan_in[7]       33.4   34.0
+nlc_asap7   fast   setup  scan_out[6]            296.4   288.9   ring_capture     29.1   30.6
+nlc_asap7   fast   hold   s_raw_tdata[6]         6.99    26.12   scan_in[7]       18.2   19.2
+nlc_sg13g2  slow   setup  scan_in[3]             1.073   1.261   ring_capture     0.316  0.365
+nlc_sg13g2  slow   hold   scan_in[4]             0.242   0.470   scan_out[7]      0.144  0.151
+nlc_sg13g2  fast   setup  scan_in[3]             2.050   2.145   ring_capture     0.134  0.145
+nlc_sg13g2  fast   hold   scan_in[4]             0.061   0.144   scan_out[7]      0.043  0.067
+=========== ====== ====== ====================== ======= ======= ================ ====== =========
+
+The models read better than the flat run on input hold, by up to 38 ps on
+ASAP7 and 0.23 ns on IHP at the slow corner. A chip that closes its port
+paths on the models should keep the tolerance as margin there, or time the
+instances flat with the netlist and the SPEF.

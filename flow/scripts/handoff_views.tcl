@@ -3,10 +3,13 @@
 # Timing model, abstract and netlist of the final layout
 # ------------------------------------------------------------------------------
 
-# One session for each corner, with only that corner's Liberty loaded: with
-# several corners in one session the fast model takes slow clock-to-output
-# delays, which would hide hold misses at the top.
+# One session for each corner and mode, with only that corner's Liberty
+# loaded: with several corners in one session the fast model takes slow
+# clock-to-output delays, which would hide hold misses at the top.
+source $::env(SCRIPTS_DIR)/util.tcl
+
 set corner $::env(HANDOFF_CORNER)
+set mode   $::env(HANDOFF_MODE)
 set out    $::env(HANDOFF_DIR)
 
 foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
@@ -19,14 +22,32 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 
+# The SDC has no driving cell and no load, so that the port arcs are tables
+# over the top's own slews and loads.
 set ::clock_tree_built 1
+set ::nlc_corner $corner
 read_sdc $::env(HANDOFF_SDC)
+
+# On ASAP7 the timer passes no rising edge through an ICG whose test enable
+# is held at 1, so a shift model would lose every port of a gated register.
+# scan_en is left free there, and the shift SDC holds it again at the top.
+if {$mode eq "shift" && [info exists ::env(HANDOFF_FREE_SCAN_EN)] && $::env(HANDOFF_FREE_SCAN_EN)} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# ==============================================================================
+# Timing model
+# ==============================================================================
 
 # The model carries the tree's insertion delay, not a source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name megrez_nlc_$corner $out/megrez_nlc_$corner.lib
+write_timing_model -library_name megrez_nlc_${mode}_$corner $out/megrez_nlc_${mode}_$corner.lib
 
-if {$corner eq "slow"} {
+# ==============================================================================
+# Abstract and netlist
+# ==============================================================================
+
+if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/megrez_nlc.lef
-  write_verilog $out/megrez_nlc.v
+  write_verilog -remove_cells [find_physical_only_masters] $out/megrez_nlc.v
 }

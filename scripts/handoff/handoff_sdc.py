@@ -1,0 +1,160 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# handoff_sdc.py
+# Stand-alone hand-off SDC from a sign-off SDC
+# ------------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+ARRIVAL_CALL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+PORT_DELAY = re.compile(
+    r"^(set_input_delay|set_output_delay)(\s+)\{\*\}\$(\w+)((?:\s+-(?:max|min))?)\s+(\S+)(\s+.*)$")
+SECTION = re.compile(r"^# =+$")
+
+
+def fail(message):
+    sys.exit(f"handoff_sdc: {message}")
+
+
+def read_arrivals(path):
+    """Return the fields of one measured arrival file as a dict."""
+    fields = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) != 2:
+                fail(f"{path}:{number}: unparsed line '{line.rstrip()}'")
+            fields[words[0]] = words[1]
+    for key in ("corner", "database", "parasitics", "unit", "clk", "ring_clk"):
+        if key not in fields:
+            fail(f"{path}: no {key}")
+    return fields
+
+
+def header(name, description, arrivals, root):
+    rule = "# " + "-" * 78
+    lines = [rule, f"# {name}", f"# {description}", rule, ""]
+    lines += [
+        "# Port delays count from the mean clock arrival at the registers, as in",
+        "# sign-off. Inputs add the mean to their budget and outputs subtract it,",
+        "# because the outside register is clocked at that mean arrival.",
+        "",
+        "# Corner of the session, slow or fast",
+        "if {![info exists ::nlc_corner] || $::nlc_corner ni {slow fast}} {",
+        '  error "set nlc_corner to slow or fast before reading this file"',
+        "}",
+        "",
+    ]
+    for fields in arrivals:
+        database = os.path.relpath(fields["database"], root)
+        parasitics = os.path.relpath(fields["parasitics"], root)
+        lines.append(f"# {fields['corner']}: mean_clock_arrival on {database} with {parasitics}, "
+                     f"in {fields['unit']}")
+    for fields in arrivals:
+        for clock in ("clk", "ring_clk"):
+            key = f"({fields['corner']},{clock})"
+            lines.append(f"set ::nlc_mean_arrival{key:<16} {fields[clock]}")
+    lines.append("")
+    return lines
+
+
+def rewrite(lines, model):
+    """Return the body with numeric arrivals, and the crossings guarded."""
+    clocks = {}
+    body = []
+    index = 0
+    while index < len(lines):
+        line = lines[index]
+        text = line.strip()
+        index += 1
+
+        # Banner of the sign-off file
+        if index <= 4 and text.startswith("#"):
+            continue
+
+        if text == "source /opt/signoff/sdc.tcl":
+            if index < len(lines) and not lines[index].strip():
+                index += 1
+            continue
+        if model and re.match(r"^(set_driving_cell|set_load)\b", text):
+            continue
+
+        match = ARRIVAL_CALL.match(text)
+        if match:
+            variable, clock = match.groups()
+            clocks[variable] = clock
+            body.append(f"set {clock}_arrival $::nlc_mean_arrival($::nlc_corner,{clock})")
+            continue
+
+        match = PORT_DELAY.match(line)
+        if match:
+            command, space, variable, side, value, rest = match.groups()
+            if variable not in clocks:
+                fail(f"port delay against unknown arrival ${variable}: {text}")
+            sign = "+" if command == "set_input_delay" else "-"
+            delay = f"[expr {{{value} {sign} ${clocks[variable]}_arrival}}]"
+            body.append(f"{command}{space}-clock {clocks[variable]}{side} {delay}{rest}")
+            continue
+
+        # The crossings name pins inside the block, which the timing models
+        # already hold, so they are read only where the netlist is linked.
+        if SECTION.match(text) and index < len(lines) and lines[index].strip() == "# Crossings":
+            body += [line, lines[index], lines[index + 1], ""]
+            index += 2
+            rest = "\n".join(lines[index:])
+            found = re.search(r"\[get_pins (\S+)\]", rest)
+            if not found:
+                fail("no pin in the crossings section")
+            body.append("# Pins inside the block, read only where its netlist is linked")
+            body.append(f"if {{[llength [get_pins -quiet {found.group(1)}]]}} {{")
+            inner_lines = lines[index:]
+            while inner_lines and not inner_lines[0].strip():
+                inner_lines.pop(0)
+            body += [("  " + inner) if inner.strip() else "" for inner in inner_lines]
+            while body and not body[-1]:
+                body.pop()
+            body.append("}")
+            break
+        body.append(line)
+
+    joined = "\n".join(body)
+    for word in ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff", "{*}$"):
+        if word in joined:
+            fail(f"'{word}' is left in the hand-off SDC")
+    if not clocks:
+        fail("no at_mean_arrival in the sign-off SDC")
+    while body and not body[0].strip():
+        body.pop(0)
+    return body
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--sdc", required=True, help="sign-off SDC of one mode")
+    parser.add_argument("--arrivals", nargs=2, required=True, help="measured files, slow then fast")
+    parser.add_argument("--description", required=True)
+    parser.add_argument("--model", action="store_true", help="leave out drivers and loads")
+    parser.add_argument("--root", default=".")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    arrivals = [read_arrivals(path) for path in args.arrivals]
+    if [fields["corner"] for fields in arrivals] != ["slow", "fast"]:
+        fail("arrival files must be given slow, then fast")
+    with open(args.sdc) as handle:
+        lines = handle.read().splitlines()
+
+    name = os.path.basename(args.out)
+    text = header(name, args.description, arrivals, os.path.abspath(args.root))
+    text += rewrite(lines, args.model)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+
+
+if __name__ == "__main__":
+    main()
