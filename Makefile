@@ -10,7 +10,7 @@ JOBS    ?= 3
 
 include flow/flow.mk
 
-.PHONY: all ci ci-parallel test cases picture model-test four-state bench mutants early floorplan-check signoff handoff routed-pictures clean
+.PHONY: all ci ci-parallel test formal cases picture model-test four-state bench mutants early floorplan-check signoff handoff routed-pictures clean
 
 all: ci
 
@@ -20,8 +20,14 @@ all: ci
 
 # The test command of the README. The benches and the two levels' placement
 # checks run side by side; each level's checks run in turn on its database.
-ci: model-test four-state
+ci: model-test four-state formal
 	$(MAKE) -j4 ci-parallel
+
+# Miter proofs of the correlator saturation survivors, and a control mutant
+# that legal sums reach, which must fail
+formal:
+	MODES=prove MUTANTS="addend_neg first_inv first_zero bit21 carry_one const8" bash tests/formal/mutants/run.sh
+	MODES=control MUTANTS=const12 EXPECT=FAIL bash tests/formal/mutants/run.sh
 
 ci-parallel: $(addprefix bench-,$(LEVELS)) $(addprefix place-checks-,$(LEVELS))
 

@@ -6,6 +6,11 @@
 cd "$(dirname "$0")"
 rtl=$(cd ../../../rtl && pwd)
 
+# Each run must end in EXPECT: PASS for a proof, FAIL for the control
+# mutant that legal sums reach. A timeout or an error never matches.
+expect=${EXPECT:-PASS}
+failed=0
+
 for mutant in ${MUTANTS:-addend_neg first_inv first_zero bit21 carry_one const8 const12}; do
   for mode in ${MODES:-prove}; do
     name=${mutant}_${mode}
@@ -33,6 +38,13 @@ corr_$mutant.sv
 miter.sv
 SBY
     timeout 1200 sby -f $name.sby > $name.log 2>&1
-    echo "$name $(tail -1 $name.log)"
+    result=$(sed -n 's/.*DONE (\([A-Z]*\),.*/\1/p' $name.log | tail -1)
+    if [ "$result" = "$expect" ]; then
+      echo "ok      $name ${result}, as expected"
+    else
+      echo "MISMATCH $name ${result:-no result}, expected $expect"
+      failed=1
+    fi
   done
 done
+exit $failed
