@@ -272,3 +272,23 @@ the first column.
      -
      -
      -
+   * - r13
+     - nlc_sg13g2, 4, base, clean checkout
+     - ECO, whole sign-off run (SIGNOFF FAIL)
+     - -0.0625 ns
+     - 1 endpoint
+     - +0.0552 ns
+     - 0
+     - 0 (drc, lvs pass)
+     - 666,126
+     - 47,625
+   * - r13
+     - nlc_asap7, 7, base, clean checkout
+     - final; ECO stopped at DRT-1231
+     - -1.89 ps (flow)
+     -
+     - +2.13 ps (flow)
+     - 0
+     -
+     -
+     - 54,338

@@ -21,71 +21,81 @@ scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**. Both levels are routed, repaired by an ECO
-with the sign-off parasitics, streamed to GDS and judged by a whole
-`signoff run` in both modes at every corner (runs r09 and r10). Every check
-passes except mutants, which stays open on both levels (SIGNOFF OPEN, 26
-checks passed on ASAP7 and 27 on IHP): 23 and 22 of 30 mutants are caught
-against 26. The project's own checks pass on both levels.
+The block is **not signed off**. One `make -k -j2 signoff` from a clean
+checkout of commit ece276e (run r13, 1 h 20 min) built both levels to GDS
+and extracted them with the sign-off command:
+
+- `nlc_sg13g2`: SIGNOFF FAIL, 25 checks passed. Setup at the slow corner
+  misses by 0.0625 ns at one endpoint after the ECO, and mutants stay open
+  (22 of 30). The own checks pass.
+- `nlc_asap7`: the ECO's detailed routing stopped on a pin without access
+  point (DRT-1231), so no whole sign-off run followed. The last whole run
+  of this level is r10 (commit fa9288b), SIGNOFF OPEN with only mutants
+  open (23 of 30), setup +6.27 ps and hold +6.99 ps.
 
 The RTL is frozen at commit 366877c. A later RTL change needs a reason from
 a report, a review or a failing test. The block is flat on each product, so
-the sign-off timing is the flat timing.
+the sign-off timing is the flat timing. The outline is frozen in the
+floorplan script and limited by the sign-off goal on `die_area_um2`.
 
 Closed: the specification, interface and review table (`doc/`), the
 reference model and its cases (`model/`, `tests/cases/`), the RTL (`rtl/`),
 the testbench with twelve runs (`tb/`), constraints by mode and kit
 (`constraints/`), the flow with the project's floorplan, pin, slice-row,
-power-grid, scan, clock-tree, repair and ECO scripts (`flow/`), setup, hold,
-slew, load, fanout, clock skew at the port registers, DRC, LVS, antennas,
-IR drop and power at sign-off on both levels, the own checks (floorplan,
-slice rows after repair, SLVT share, scan shift, four-state) with their
-fault runs, and CI with coverage.
+power-grid, scan, clock-tree, repair and ECO scripts (`flow/`), the IHP
+flow's extraction, which now predicts sign-off (run r11), DRC, LVS,
+antennas, IR drop, power, clock skew at the port registers and hold at
+sign-off, the own checks with their fault runs, the miter proofs of the
+saturation survivors, the hand-off views with their read-back
+(`make handoff`), and CI with coverage.
 
 Open, with figures in `signoff/pending`:
 
-- Mutants: 23 of 30 caught on ASAP7 and 22 of 30 on IHP, against 26. Five
-  survivors sit in the 32-bit correlator saturation, which legal inputs
-  never reach, two are clock-gate enables whose change no output shows,
-  and on IHP one masks that same saturation flag.
-- IHP has 39,501 logic cells at K = 4, the smallest K, against a plan of
-  about 29,000 (within the sign-off size limit of 1.5 times).
-- IHP misses the placement aim: -0.35 ns at detailed placement against
-  -0.29 ns. It is met from the tree on.
-- `make signoff` has run in its parts (each level's flow to GDS, then
-  `make signoff-LEVEL`, and on ASAP7 the ECO and the recorded run again at
-  the raised margin), not yet in one run from a clean checkout.
+- IHP setup: -0.0625 ns at one endpoint in r13. The ECO's setup repair
+  removed buffers and ended worse than it began.
+- ASAP7: the ECO stops at DRT-1231 in r13 and needs a retry that clears
+  the blocked nets' wires, then the whole run and own checks.
+- Mutants: 23 of 30 caught on ASAP7 and 22 of 30 on IHP, against 26, after
+  three attempts (run r12). Every survivor changes no output under legal
+  inputs. The saturation guard needs a sum of at least 2,080,112,640, and
+  `|e| <= 2^16` over at most 2^14 frames keeps every legal sum within 2^30.
+- No release: `signoff run --release` has not been run.
 
 ## Targets and results
 
-The figures come from the runs in `runs/` on the RTL of commit 366877c:
-r09 (IHP) with the flow of commit a3a8413 and the ECO of commit fde2262,
-and r10 (ASAP7) with the same flow and the ECO margin of commit fa9288b.
-Their sign-off figures are in `runs/signoff.csv`. Timing is at the slow
-corner for setup and the fast corner for hold, with scan flip-flops, clock
-gates, 5% derates and the specified uncertainty.
+The IHP column comes from the clean run r13 at commit ece276e, and the
+ASAP7 column from run r10 (RTL 366877c, flow a3a8413, ECO margin of commit
+fa9288b), where r13 gave no sign-off run for that level. Both are in
+`runs/signoff.csv`. Timing is at the slow corner for setup and the fast
+corner for hold, with scan flip-flops, clock gates, 5% derates and the
+specified uncertainty.
 
-| Target | Specification | nlc_asap7 | nlc_sg13g2 | Source |
+| Target | Specification | nlc_asap7 (r10) | nlc_sg13g2 (r13) | Source |
 |---|---|---|---|---|
-| Setup at placement | 943 ps / 5.71 ns, WNS within 5% | -4.51 ps | -0.35 ns | r09, r10 |
-| Setup, sign-off extraction | WNS >= 0 | +6.27 ps | +0.031 ns | r09, r10 |
-| Hold, sign-off extraction | WNS >= 0 | +6.99 ps | +0.056 ns | r09, r10 |
-| Global routing overflow | none | 0 | 0 | r09, r10 |
-| Slew, load, fanout | Liberty and SDC limits | met | met | r09, r10 |
-| DRC, LVS, antennas | clean | clean (the kit has no antenna rules) | clean | r09, r10 |
-| Static IR drop | 2% / 3% | 0.43% | 0.16% | r09, r10 |
-| Power, workload | | 24.6 mW | 78.8 mW | r09, r10 |
-| Port registers from mean clk arrival | 30 ps / 300 ps | 19.7 ps | 121 ps | r09, r10 |
-| Coverage, lines and branches | 90% | 99.3%, 96% | 99.3%, 96% | r09, r10 |
-| Size | about 46,000 / 29,000 cells | 48,929 logic cells | 39,501 logic cells | r01, r03 |
-| Outline | 2:1, long edge south | 154.44 x 77.22 um | 1436.4 x 718.2 um | own check |
+| Setup, sign-off extraction | WNS >= 0 | +6.27 ps | **-0.0625 ns** | r10, r13 |
+| Hold, sign-off extraction | WNS >= 0 | +6.99 ps | +0.0552 ns | r10, r13 |
+| Flow final against sign-off extraction | within 2% of the period | agree (r10) | -0.079 vs -0.079 ns | r10, r11, r13 |
+| Global routing overflow | none | 0 | 0 | r10, r13 |
+| Slew, load, fanout | Liberty and SDC limits | met | met | r10, r13 |
+| DRC, LVS, antennas | clean | clean (the kit has no antenna rules) | clean | r10, r13 |
+| Static IR drop | 2% / 3% | 0.43% | 0.15% | r10, r13 |
+| Power, workload | | 24.6 mW | 79.5 mW | r10, r13 |
+| Port registers from mean clk arrival | 30 ps / 300 ps | 19.7 ps | 112 ps | r10, r13 |
+| Coverage, lines and branches | 90% | 99.3%, 96% | 99.3%, 96% | r10, r13 |
+| Mutants | 26 of 30 | 23 | 22 | r12, r13 |
+| Size | about 46,000 / 39,500 cells | 48,929 logic cells | 39,500 logic cells | r01, r13 |
+| Outline | frozen, 2:1, long edge south | 154.44 x 77.22 um | 1436.4 x 718.2 um | floorplan script |
 | Starting utilization | 58% with scan cells | 58.00% | 57.99% | own check |
 | Pin sides and order | south in order, others west | 227 south in order, 26 west | 179 south in order, 26 west | own check |
-| Slice-row sites after repair | within 2 um / 10 um | 0.00 um (1,136 registers) | 0.00 um (704 registers) | own check |
+| Slice-row sites after repair | within 2 um / 10 um | 0.00 um (1,136 registers) | met (704 registers) | own check, r10, r13 |
 | SLVT share | at most 32% of cells | 7.5% (final) | not applicable | own check |
 | Scan chains | 7 on clk, 1 on ring_clk | 618 x 6, 617, 449 | 401 x 6, 397, 344 | own check |
+| Hold buffers, ASAP7 | | 2,108 (r10), 491 (r13 flow) | | r13 |
 | Frames per cycle | at least 1.0 | 1.0 | 1.0 | bench, workload |
 | Loop latency | at most 9 cycles | 8 | 8 | bench, workload |
+
+The IHP planned size is corrected by trial synthesis: K = 4, the smallest
+K, gives 31,686 logic cells with the early ABC pass and 39,501 without it.
 
 ## Use
 
@@ -93,26 +103,26 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model's own tests, the four-state run, the bench, coverage and
+It runs the model's own tests, the four-state run, the miter proofs, the bench, coverage and
 mutants of both levels through the sign-off command, and the flow of both
 levels through global placement with its constraint checks, the early
 sign-off runs, the floorplan check, the scan shift simulation and the fault
 runs of the own checks.
 
-`make signoff` builds every level to GDS, extracts it with the sign-off
-command, runs the ECO, the whole sign-off run and the own checks, and leaves
-their logs and verdicts in `build/checks/LEVEL`. `make handoff` then writes
-the hand-off views (GDS, LEF, Liberty and SPEF at the slow and fast
-corners, netlist, SDC) to `build/handoff/LEVEL`. The Liberty models are
-written from the functional SDC, so its input driver is part of their input
-arcs, and the SDC files take the mean clock arrival from the sign-off
-command's helper (`/opt/signoff/sdc.tcl`). `make cases` regenerates
-the test cases from the model, and `make routed-pictures` the pictures in
-`runs/`.
+`make -k -j2 signoff` builds both levels side by side to GDS, extracts
+them with the sign-off command, runs the ECO, the whole sign-off run with
+`--record` and the own checks, and leaves their logs and verdicts in
+`build/checks/LEVEL`. `make handoff` then writes the hand-off views (GDS,
+LEF, netlist, SPEF and Liberty models of both modes at the slow and fast
+corners, and SDC files that stand alone) to `build/handoff/LEVEL` and reads
+them back, and `make handoff-faults` shows that read-back failing on bad
+views. `make formal` runs the miter proofs of the saturation survivors.
+`make cases` regenerates the test cases from the model, and
+`make routed-pictures` the pictures in `runs/`.
 
 The project needs OpenROAD-flow-scripts in `$FLOW_HOME`, the asap7 and
 ihp-sg13g2 kits, Yosys with read_slang, OpenROAD, OpenSTA, KLayout,
-Verilator, Icarus Verilog, Python 3, ImageMagick for the pictures, and the
+Verilator, Icarus Verilog, SymbiYosys with Yices, Python 3, ImageMagick for the pictures, and the
 sign-off command `signoff`, which is the project's sign-off. Only
 `SIGNOFF PASS` from it counts as signed off.
 
