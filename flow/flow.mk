@@ -108,6 +108,11 @@ spef_fast_nlc_sg13g2 = fast_1p32V_m40C
 ECO_MARGIN_nlc_asap7  = 10
 ECO_MARGIN_nlc_sg13g2 = 0.03
 
+# On IHP the setup repair removed buffers and then ended worse than it began
+# (-0.079 to -0.187 ns estimated, r13), so it keeps them and skips the last
+# gasp pass.
+ECO_SETUP_ARGS_nlc_sg13g2 = -skip_buffer_removal -skip_last_gasp
+
 .PHONY: $(addsuffix -eco,$(LEVELS))
 $(addsuffix -eco,$(LEVELS)): %-eco:
 	mkdir -p $(call eco_results_of,$*)
@@ -116,6 +121,7 @@ $(addsuffix -eco,$(LEVELS)): %-eco:
 		ECO_OUT=$(call eco_results_of,$*)/6_1_fill.odb \
 		ECO_SPEF_SLOW=$(CURDIR)/build/signoff-pre/$*/parasitics/$(spef_slow_$*).spef \
 		ECO_SPEF_FAST=$(CURDIR)/build/signoff-pre/$*/parasitics/$(spef_fast_$*).spef \
-		ECO_SETUP_MARGIN=$(ECO_MARGIN_$*)
+		ECO_SETUP_MARGIN=$(ECO_MARGIN_$*) \
+		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$*)"
 	cp $(call results_of,$*)/6_1_fill.sdc $(call eco_results_of,$*)/6_1_fill.sdc
 	+$(call orfs,$*,eco) do-6_report do-gds

@@ -99,8 +99,12 @@ read_corner_spefs
 repair_design_helper
 
 # Setup at the ECO margin, then hold at the flow's margin
+set setup_args {}
+if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
+  set setup_args $::env(ECO_SETUP_ARGS)
+}
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-  -max_passes 20 -verbose
+  -max_passes 20 -verbose {*}$setup_args
 repair_timing_helper -hold
 
 # ==============================================================================
@@ -178,7 +182,60 @@ log_cmd global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd detailed_route {*}$route_args
+# A new or resized cell can take the last access point of an unchanged
+# neighbour's pin (DRT-1231, ASAP7 run r13). The nets of every cell within
+# 2 um of a changed cell lose their wires ahead of routing, and routing is
+# run once more if it still stops there.
+proc clear_around {changed} {
+  set block [ord::get_db_block]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    set near 0
+    foreach box $changed {
+      lassign $box x0 y0 x1 y1
+      if {[$other xMax] >= $x0 - $halo && [$other xMin] <= $x1 + $halo &&
+          [$other yMax] >= $y0 - $halo && [$other yMin] <= $y1 + $halo} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cell_before $name]} {
+    lassign [dict get $cell_before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  set box [$inst getBBox]
+  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+puts "ECO: [clear_around $changed_boxes] nets near changed cells cleared"
+if {[catch {log_cmd detailed_route {*}$route_args} message]} {
+  if {![string match "*DRT-1231*" $message]} {
+    error $message
+  }
+  puts "ECO: routing stopped on a pin without access point, [clear_around $changed_boxes] nets near changed cells cleared"
+  log_cmd detailed_route {*}$route_args
+}
 
 if {[check_antennas]} {
   repair_antennas
