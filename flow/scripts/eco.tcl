@@ -103,6 +103,12 @@ set setup_args {}
 if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
   set setup_args $::env(ECO_SETUP_ARGS)
 }
+
+# Flip-flops keep their cells where asked. On ASAP7 the routed flop that the
+# ECO had changed lost the access point of its SE pin (DRT-1231, run r13).
+if {[env_var_exists_and_non_empty ECO_KEEP_REGISTERS] && $::env(ECO_KEEP_REGISTERS)} {
+  set_dont_touch [all_registers -cells]
+}
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_passes 20 -verbose {*}$setup_args
 repair_timing_helper -hold
