@@ -130,26 +130,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-# New and resized cells keep a gap from their neighbours where asked, since
-# one that abutted an unchanged flop left its SE pin without an access point
-# (DRT-1231, ASAP7 run r13)
-set padding 0
-if {[env_var_exists_and_non_empty ECO_PADDING_SITES]} {
-  set padding $::env(ECO_PADDING_SITES)
-}
-set padded {}
-if {$padding > 0} {
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
-      dpl::set_padding_inst $inst $padding $padding
-      lappend padded $inst
-    }
-  }
-}
 log_cmd detailed_placement
-foreach inst $padded {
-  dpl::set_padding_inst $inst 0 0
-}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
