@@ -111,6 +111,11 @@ if {[env_var_exists_and_non_empty ECO_KEEP_REGISTERS] && $::env(ECO_KEEP_REGISTE
 }
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_passes 20 -verbose {*}$setup_args
+
+# Hold buffers go after a register's output, which dont_touch refuses (RSZ-3009)
+if {[env_var_exists_and_non_empty ECO_KEEP_REGISTERS] && $::env(ECO_KEEP_REGISTERS)} {
+  unset_dont_touch [all_registers -cells]
+}
 repair_timing_helper -hold
 
 # ==============================================================================
