@@ -169,3 +169,40 @@ farthest slice register lay 0.48 um from its site.
 The ASAP7 ECO, its whole sign-off run and own checks, and a second IHP ECO
 were not run in this session. ``make handoff`` was not run on this run's
 databases.
+
+7 ECO attempts after the run
+============================
+
+The ECO was run again on this run's routed layouts, in the same checkout,
+after each change to the ECO stage. The flow up to GDS and the sign-off
+extraction were reused. The attempts are given in the following table.
+
+========== ========= ==================================== ==============================
+Level      Commit    Change                               Result
+========== ========= ==================================== ==============================
+nlc_sg13g2 39e30a8   Setup repair without buffer removal  Repair reached -0.130 ns on
+                     and last gasp                        estimated nets (a pin swap).
+                                                          Whole run SIGNOFF OPEN with
+                                                          slack and mutants open, setup
+                                                          -0.0633 ns (2 endpoints,
+                                                          -0.113 ns in all), hold
+                                                          +0.0553 ns, own checks PASS
+nlc_asap7  39e30a8   Wires cleared within 2 um of every   DRT-1231 on the same SE pin,
+                     changed cell (5,803 nets), clock     also on the second attempt
+                     nets aside
+nlc_asap7  16fa6d4   New and resized cells padded by one  DRT-1231 on the same pin
+                     site (taken out again in b83c67c)
+nlc_asap7  4d0a8b8   Registers dont_touch during setup    Setup +10.1 ps on estimated
+                     repair                               nets, then DRT-1231 on the
+                                                          same pin, twice
+========== ========= ==================================== ==============================
+
+The flop ``g_product[1].product_q[2][15]`` keeps its cell
+(SDFHx1_ASAP7_75t_L at 62.64, 48.06 um) in the last attempt, and its
+neighbours' wires were cleared, so neither its cell nor the wires around
+it cause the error. Its SE pin is on ``scan_en``, which the ECO's
+repair_design buffers (2 buffers in 1 net). That, or pin access data kept
+in the routed database, is the next cause to examine. The IHP repair
+judges moves with estimated parasitics on the nets it touches and the
+sign-off SPEF elsewhere, and accepted moves that read worse. The last
+attempt was ended by hand after its second stop.

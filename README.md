@@ -54,11 +54,10 @@ Open, with figures in `signoff/pending`:
 - IHP setup: -0.0625 ns at one endpoint in r13. The ECO's setup repair
   removed buffers and ended worse than it began. A second ECO on the same
   routed layout that keeps the buffers (commit 39e30a8) read -0.063 ns.
-- ASAP7: the ECO stops at DRT-1231 on the SE pin of a flop in r13. Clearing
-  the wires around the changed cells and padding them did not help. The ECO
-  now leaves the registers' cells alone during setup repair (commit
-  4d0a8b8), which has not yet reached routing, and the whole run and own
-  checks of this level still have to follow.
+- ASAP7: the ECO stops at DRT-1231 on the SE pin of an unchanged flop in
+  r13. Clearing the wires around the changed cells, padding them and
+  leaving the registers' cells alone did not help (r13, section 7). The
+  whole run and own checks of this level have to follow.
 - Mutants: 23 of 30 caught on ASAP7 and 22 of 30 on IHP, against 26, after
   three attempts (run r12). Every survivor changes no output under legal
   inputs. The saturation guard needs a sum of at least 2,080,112,640, and
