@@ -113,10 +113,6 @@ ECO_MARGIN_nlc_sg13g2 = 0.03
 # gasp pass.
 ECO_SETUP_ARGS_nlc_sg13g2 = -skip_buffer_removal -skip_last_gasp
 
-# On ASAP7 a flop that the ECO was free to resize lost its SE pin's access
-# point (DRT-1231, r13), so the ECO leaves the flip-flops' cells alone.
-ECO_KEEP_REGISTERS_nlc_asap7 = 1
-
 .PHONY: $(addsuffix -eco,$(LEVELS))
 $(addsuffix -eco,$(LEVELS)): %-eco:
 	mkdir -p $(call eco_results_of,$*)
@@ -126,7 +122,6 @@ $(addsuffix -eco,$(LEVELS)): %-eco:
 		ECO_SPEF_SLOW=$(CURDIR)/build/signoff-pre/$*/parasitics/$(spef_slow_$*).spef \
 		ECO_SPEF_FAST=$(CURDIR)/build/signoff-pre/$*/parasitics/$(spef_fast_$*).spef \
 		ECO_SETUP_MARGIN=$(ECO_MARGIN_$*) \
-		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$*)" \
-		ECO_KEEP_REGISTERS=$(if $(ECO_KEEP_REGISTERS_$*),1,0)
+		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$*)"
 	cp $(call results_of,$*)/6_1_fill.sdc $(call eco_results_of,$*)/6_1_fill.sdc
 	+$(call orfs,$*,eco) do-6_report do-gds

@@ -91,6 +91,14 @@ log_cmd read_sdc $::env(NLC_SDC)
 log_cmd estimate_parasitics -placement
 repair_timing_helper
 
+# Chains of repair buffers are taken out and repair runs again, at most
+# three rounds (rebuffer_chains.tcl)
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+for {set round 0} {$round < 3 && [nlc_remove_rebuffer_chains] > 0} {incr round} {
+  log_cmd estimate_parasitics -placement
+  repair_timing_helper
+}
+
 # The slice registers are released before legalization, because repair can
 # widen one into its abutting neighbour and the placer moves no FIRM cell
 # (DPL-0033 on IHP, run r13). The floorplan check holds them near their sites.

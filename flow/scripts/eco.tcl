@@ -104,18 +104,18 @@ if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
   set setup_args $::env(ECO_SETUP_ARGS)
 }
 
-# Flip-flops keep their cells where asked. On ASAP7 the routed flop that the
-# ECO had changed lost the access point of its SE pin (DRT-1231, run r13).
-if {[env_var_exists_and_non_empty ECO_KEEP_REGISTERS] && $::env(ECO_KEEP_REGISTERS)} {
-  set_dont_touch [all_registers -cells]
-}
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_passes 20 -verbose {*}$setup_args
 
-# Hold buffers go after a register's output, which dont_touch refuses (RSZ-3009)
-if {[env_var_exists_and_non_empty ECO_KEEP_REGISTERS] && $::env(ECO_KEEP_REGISTERS)} {
-  unset_dont_touch [all_registers -cells]
+# Chains of repair buffers are taken out and setup repaired once more
+source [file join [file dirname [info script]] rebuffer_chains.tcl]
+if {[nlc_remove_rebuffer_chains] > 0} {
+  log_cmd estimate_parasitics -global_routing
+  read_corner_spefs
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -max_passes 20 -verbose {*}$setup_args
 }
+
 repair_timing_helper -hold
 
 # ==============================================================================
@@ -193,59 +193,47 @@ log_cmd global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# A new or resized cell can take the last access point of an unchanged
-# neighbour's pin (DRT-1231, ASAP7 run r13). The nets of every cell within
-# 2 um of a changed cell lose their wires ahead of routing, and routing is
-# run once more if it still stops there.
-proc clear_around {changed} {
+# A routed net can lose the access point of one of its pins when the router
+# runs again on the routed database (DRT-1231). In run r13 it stopped on the
+# SE pin of a flop that the ECO had neither changed nor moved, 33 um from the
+# nearest changed cell; clearing every net within 2 um of the changed cells
+# and a fresh pin access did not help, and clearing that pin's own net did.
+# So each such stop clears the named pin's net and routes again, at most
+# five times.
+proc clear_pin_net {messages} {
+  set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $messages]
+  if {[llength $pins] == 0} {
+    error "ECO: routing stopped at DRT-1231, and no pin was named"
+  }
   set block [ord::get_db_block]
-  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
-  set cleared 0
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    set near 0
-    foreach box $changed {
-      lassign $box x0 y0 x1 y1
-      if {[$other xMax] >= $x0 - $halo && [$other xMin] <= $x1 + $halo &&
-          [$other yMax] >= $y0 - $halo && [$other yMin] <= $y1 + $halo} {
-        set near 1
-        break
-      }
+  foreach {line inst_name term_name} $pins {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "ECO: routing error names an unknown instance $inst_name"
     }
-    if {!$near} {
-      continue
+    set net [[$inst findITerm $term_name] getNet]
+    if {$net eq "NULL"} {
+      error "ECO: pin $inst_name/$term_name has no net"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
+    puts "ECO: routing stopped at $inst_name/$term_name, net [$net getName] cleared"
   }
-  return $cleared
 }
 
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cell_before $name]} {
-    lassign [dict get $cell_before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
-  }
-  set box [$inst getBBox]
-  lappend changed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+# The error's text goes only to the log, so routing's messages are kept
+proc route_once {} {
+  log_cmd detailed_route {*}$::route_args
 }
-
-puts "ECO: [clear_around $changed_boxes] nets near changed cells cleared"
-if {[catch {log_cmd detailed_route {*}$route_args} message]} {
-  if {![string match "*DRT-1231*" $message]} {
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_messages route_once} message]} {
+    break
+  }
+  if {![string match "*DRT-1231*" $message] || $attempt > 5} {
     error $message
   }
-  puts "ECO: routing stopped on a pin without access point, [clear_around $changed_boxes] nets near changed cells cleared"
-  log_cmd detailed_route {*}$route_args
+  clear_pin_net $route_messages
 }
 
 if {[check_antennas]} {

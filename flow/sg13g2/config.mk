@@ -113,3 +113,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 # and sign-off extraction another 0.3 ns worse (runs r05, r06), so repair
 # aims above zero.
 export SETUP_SLACK_MARGIN     = 0.2
+
+# Repair strung chains of up to 23 buffers on side branches, one of which
+# ended on the worst endpoint of run r13 (rebuffer_chains.tcl). They are
+# removed after the tree's repair and after the global-route repair. ASAP7
+# run r13 had none.
+export POST_GLOBAL_ROUTE_TCL  = $(NLC_ROOT)/flow/scripts/grt_chains.tcl
