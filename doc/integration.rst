@@ -114,17 +114,17 @@ IHP figures in ns.
 =========== ======== ============= ============= ================ ================
 Level       Clock    Mean, slow    Mean, fast    Range, slow      Range, fast
 =========== ======== ============= ============= ================ ================
-nlc_asap7   clk      253.45        148.75        212.4 to 285.3   128.1 to 164.8
-nlc_asap7   ring_clk 168.91        99.93         140.6 to 185.7   84.2 to 114.0
-nlc_sg13g2  clk      1.804         0.791         1.463 to 1.749   0.671 to 0.810
-nlc_sg13g2  ring_clk 1.409         0.608         1.131 to 1.239  0.515 to 0.567
+nlc_asap7   clk      252.54        148.69        213.8 to 280.3   129.4 to 161.7
+nlc_asap7   ring_clk 173.02        100.77        142.0 to 191.2   84.6 to 106.9
+nlc_sg13g2  clk      1.770         0.775         1.431 to 1.741   0.662 to 0.796
+nlc_sg13g2  ring_clk 1.424         0.613         1.138 to 1.233   0.518 to 0.562
 =========== ======== ============= ============= ================ ================
 
 The chip's tree must reach the clock pins of the instances so that each
 instance's mean arrival lines up with the external registers of its
 streams, coefficients and ring hop. The port registers of band A lie within
-19.7 ps (ASAP7, clk) and 0.121 ns (IHP, clk) of the mean arrival at the
-slow corner (runs r10 and r09).
+13.4 ps (ASAP7, clk) and 0.115 ns (IHP, clk) of the mean arrival at the
+slow corner (run r14).
 
 5 Port timing
 =============
@@ -232,8 +232,8 @@ the share given in the following table.
 =========== ========== ======================== ======================
 Level       Limit      Block, worst rail        Left to the chip
 =========== ========== ======================== ======================
-nlc_asap7   2%         0.43% (VSS), run r10     1.57%
-nlc_sg13g2  3%         0.165% (VDD), run r09    2.835%
+nlc_asap7   2%         0.51% (VSS), run r14     1.49%
+nlc_sg13g2  3%         0.148% (VDD), run r14    2.852%
 =========== ========== ======================== ======================
 
 10 Power
@@ -246,8 +246,8 @@ figures per instance and per product are given in the following table.
 =========== ====== ================= =========== ==================
 Level       Run    Per instance      Instances   Per product
 =========== ====== ================= =========== ==================
-nlc_asap7   r10    24.6 mW           8           196.9 mW
-nlc_sg13g2  r09    78.8 mW           2           157.6 mW
+nlc_asap7   r14    24.4 mW           8           194.9 mW
+nlc_sg13g2  r14    79.4 mW           2           158.8 mW
 =========== ====== ================= =========== ==================
 
 11 Coefficients and loop latency
@@ -263,8 +263,7 @@ The corrector must present the corrected frame of a raw frame six cycles
 after it, and should apply the coefficients that are on the port in the
 cycle in which it presents the corrected frame. The loop latency, from the
 last frame of an accumulation on the input pins to its coefficients on the
-output pins, is 8 cycles against a limit of 9 (workload runs of r09 and
-r10). The corrector's own delay adds to this.
+output pins, is 8 cycles against a limit of 9 (workload runs of r14). The corrector's own delay adds to this.
 
 12 Terms
 ========
@@ -315,25 +314,34 @@ clock-gate enable are reported but not compared.
 one south pin moved to the west edge and with each mode's slow model given
 as the fast one, and succeeds only if every fault is caught.
 
-The results of the functional mode are given in the following table, in ps
-for ASAP7 and ns for IHP. Each row gives the port with the worst flat slack
-and the port with the largest gap against its tolerance. The shift models
-give the same largest gaps.
+The results of the functional mode on the databases of run r14 are given in
+the following table, in ps for ASAP7 and ns for IHP. Each row gives the
+port with the worst flat slack and the port with the largest gap against
+its tolerance. The shift models give the same largest gaps.
 
 =========== ====== ====== ====================== ======= ======= ================ ====== =========
 Level       Corner Check  Worst port             Flat    Model   Largest gap at   Gap    Tolerance
 =========== ====== ====== ====================== ======= ======= ================ ====== =========
-nlc_asap7   slow   setup  m_coef_tdata[14]       156.5   146.4   ring_capture     44.5   49.2
-nlc_asap7   slow   hold   s_raw_tdata[6]         23.5    61.4    scan_in[7]       33.4   34.0
-nlc_asap7   fast   setup  scan_out[6]            296.4   288.9   ring_capture     29.1   30.6
-nlc_asap7   fast   hold   s_raw_tdata[6]         6.99    26.12   scan_in[7]       18.2   19.2
-nlc_sg13g2  slow   setup  scan_in[3]             1.073   1.261   ring_capture     0.316  0.365
-nlc_sg13g2  slow   hold   scan_in[4]             0.242   0.470   scan_out[7]      0.144  0.151
-nlc_sg13g2  fast   setup  scan_in[3]             2.050   2.145   ring_capture     0.134  0.145
-nlc_sg13g2  fast   hold   scan_in[4]             0.061   0.144   scan_out[7]      0.043  0.067
+nlc_asap7   slow   setup  scan_out[6]            188.3   177.1   ring_shift       39.5   49.2
+nlc_asap7   slow   hold   scan_in[7]             19.93   49.98   s_raw_tvalid     42.9   49.1
+nlc_asap7   fast   setup  scan_out[6]            311.5   302.7   ring_shift       28.3   30.7
+nlc_asap7   fast   hold   scan_in[5]             8.374   27.57   scan_in[7]       15.1   20.0
+nlc_sg13g2  slow   setup  scan_in[3]             1.264   1.426   ring_update      0.199  0.269
+nlc_sg13g2  slow   hold   s_raw_tdata[43]        0.348   0.583   s_raw_tdata[5]   0.282  0.270
+nlc_sg13g2  fast   setup  scan_in[6]             2.107   2.192   ring_capture     0.142  0.157
+nlc_sg13g2  fast   hold   s_raw_tdata[16]        0.072   0.162   ring_sdo         0.047  0.069
 =========== ====== ====== ====================== ======= ======= ================ ====== =========
 
-The models read better than the flat run on input hold, by up to 38 ps on
-ASAP7 and 0.23 ns on IHP at the slow corner. A chip that closes its port
-paths on the models should keep the tolerance as margin there, or time the
-instances flat with the netlist and the SPEF.
+The ASAP7 read-back passes. The IHP read-back fails at the slow corner on
+input hold, in both modes: at ``s_raw_tdata[5]`` the gap is 0.282 ns
+against a tolerance of 0.270 ns. The model's hold arc of that input
+(0.2525 ns) is 0.197 ns below the flat path's derated equivalent (0.450
+ns), more than the 0.181 ns that the tolerance allows for the derates; the
+cause inside the model writer is open (run r14, section 8). The port's
+hold slack is over 1 ns there, and at the fast corner, where hold binds,
+every port is within tolerance.
+
+The models read better than the flat run on input hold, by up to 43 ps on
+ASAP7 and 0.28 ns on IHP at the slow corner. A chip that closes its port
+paths on the models should keep at least those figures as margin there,
+or time the instances flat with the netlist and the SPEF.

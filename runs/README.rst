@@ -292,3 +292,23 @@ the first column.
      -
      -
      - 54,338
+   * - r14
+     - nlc_sg13g2, 4, base, clean checkout
+     - ECO, whole sign-off run (SIGNOFF FAIL on a stale pending row)
+     - +0.0668 ns
+     - 0
+     - +0.0514 ns
+     - 0
+     - 0 (drc, lvs pass)
+     - 664,996
+     - 47,562
+   * - r14
+     - nlc_asap7, 7, base, clean checkout
+     - ECO, whole sign-off run (SIGNOFF OPEN, mutants)
+     - +1.63 ps
+     - 0
+     - +8.37 ps
+     - 0
+     - 0 (drc, lvs pass)
+     - 7,058.6
+     - 52,968
