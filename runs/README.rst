@@ -312,3 +312,13 @@ the first column.
      - 0 (drc, lvs pass)
      - 7,058.6
      - 52,968
+   * - r15
+     - nlc_asap7, 7 and nlc_sg13g2, 4, base, clean checkout
+     - ECO, whole sign-off run (SIGNOFF OPEN on both, mutants)
+     - +1.63 ps, +0.0668 ns (as r14)
+     - 0
+     - +8.37 ps, +0.0514 ns
+     - 0
+     - 0 (drc, lvs pass)
+     - as r14
+     - as r14

@@ -137,15 +137,15 @@ Sign-off read no slew, load or fanout miss.
 4 ASAP7 level
 =============
 
-========================= ========= ========
-Stage                     Setup ps  Hold ps
-========================= ========= ========
-Tree, after repair        +0.127    +10.02
-Global route, after repair +0.081   +10.02
-Final report (routed)     -1.885    +2.13
-ECO final report          +1.633    +6.54
-Sign-off                  +1.633    +8.374
-========================= ========= ========
+========================== ========= ========
+Stage                      Setup ps  Hold ps
+========================== ========= ========
+Tree, after repair         +0.127    +10.02
+Global route, after repair +0.081    +10.02
+Final report (routed)      -1.885    +2.13
+ECO final report           +1.633    +6.54
+Sign-off                   +1.633    +8.374
+========================== ========= ========
 
 The flow up to the final report equals r13 exactly (same thread count and
 inputs). The ECO buffered one slew miss (2 buffers on one net), resized 17

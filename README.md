@@ -21,20 +21,21 @@ scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**: the mutants stay open on both levels.
-One `make -k -j2 signoff` from a clean checkout of commit 9771b3c (run
-r14, 2 h 42 min) built both levels to GDS, extracted them with the
-sign-off command, ran the ECO, the whole sign-off run and the own checks:
+The block is **not signed off**: the mutants stay open on both levels,
+and release 1.0 is not declared. One `make -k -j2 signoff` from a clean
+checkout of commit c40925a (run r15, 2 h 29 min) built both levels to GDS,
+extracted them with the sign-off command, ran the ECO, the whole sign-off
+run and the own checks:
 
 - `nlc_asap7`: SIGNOFF OPEN, 26 checks passed, only mutants open (23 of
   30). Setup +1.63 ps, hold +8.37 ps. Own checks PASS.
-- `nlc_sg13g2`: SIGNOFF FAIL, 26 checks passed. All 30 slack items passed
-  (setup +0.0668 ns, hold +0.0514 ns); the failing item was the pending
-  row for IHP setup left from r13, which nothing failed under any more.
-  The row was removed in commit c40925a. Mutants open (22 of 30). Own
-  checks PASS.
+- `nlc_sg13g2`: SIGNOFF OPEN, 27 checks passed, only mutants open (22 of
+  30). Setup +0.0668 ns, hold +0.0514 ns. Own checks PASS.
 
-Run r15 repeats the whole run from a clean clone of c40925a.
+Every recorded figure of r15 equals that of run r14 (commit 9771b3c), whose
+record gives the stages, the slack of every mode and corner and the hold
+buffers. In r14 the IHP verdict was SIGNOFF FAIL only on a pending row for
+IHP setup that nothing failed under any more; c40925a removed it.
 
 The RTL is frozen at commit 366877c. A later RTL change needs a reason from
 a report, a review or a failing test. The block is flat on each product, so
@@ -64,13 +65,15 @@ Open:
   against its tolerance of 0.270 ns at `s_raw_tdata[5]` (run r14,
   section 8). The model writer's hold arc lies 0.197 ns below the flat
   path's; its cause is open. The fast corner, where hold binds, passes.
-- No release: `signoff run --release` has not been run, and release 1.0
-  is not declared.
+- No release: `signoff run --release` on r15's build gives SIGNOFF FAIL on
+  both levels, failed only by mutants (27 and 28 checks passed, run r15), so release 1.0 is not
+  declared, and no release run was made.
 
 ## Targets and results
 
-Both columns come from the clean run r14 at commit 9771b3c and are in
-`runs/signoff.csv`. Timing is at the slow corner for setup and the fast
+Both columns come from the clean run r15 at commit c40925a, whose figures
+equal those of r14 at commit 9771b3c, and are in `runs/signoff.csv`. The
+Source column names r14, whose record holds the details. Timing is at the slow corner for setup and the fast
 corner for hold, with scan flip-flops, clock gates, 5% derates and the
 specified uncertainty; every mode and corner is in the run record.
 
