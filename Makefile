@@ -148,13 +148,15 @@ handoff-%:
 		RUN_LOG_NAME_STEM=arrival_$(corner) HANDOFF_CORNER=$(corner) \
 		HANDOFF_ODB=$(call eco_results_of,$*)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$*,$(corner)) \
 		HANDOFF_SDC=$(CURDIR)/constraints/$*_func.sdc \
-		HANDOFF_ARRIVAL=$(call handoff_work,$*)/arrival_$(corner).txt > /dev/null &&) true
+		HANDOFF_ARRIVAL=$(call handoff_work,$*)/arrival_$(corner).txt \
+		HANDOFF_SLEW=$(call handoff_work,$*)/slew_$(corner).txt > /dev/null &&) true
 	cat $(call handoff_work,$*)/arrival_slow.txt $(call handoff_work,$*)/arrival_fast.txt
 
 	$(foreach mode,func shift,$(foreach variant,handoff model,$(PYTHON) scripts/handoff/handoff_sdc.py \
 		--sdc constraints/$*_$(mode).sdc --description "$(handoff_description_$(mode))" \
 		--arrivals $(call handoff_work,$*)/arrival_slow.txt $(call handoff_work,$*)/arrival_fast.txt \
-		$(if $(filter model,$(variant)),--model --out $(call handoff_work,$*)/$*_$(mode)_model.sdc,--out build/handoff/$*/$*_$(mode).sdc) &&)) true
+		$(if $(filter model,$(variant)),--model --slews $(call handoff_work,$*)/slew_slow.txt $(call handoff_work,$*)/slew_fast.txt \
+			--out $(call handoff_work,$*)/$*_$(mode)_model.sdc,--out build/handoff/$*/$*_$(mode).sdc) &&)) true
 
 	+$(foreach corner,slow fast,$(foreach mode,func shift,$(call handoff_orfs,$*) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_$(mode)_$(corner) \

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # handoff_arrival.tcl
-# Mean clock arrival of the final layout
+# Mean clock arrival and input slews of the final layout
 # ------------------------------------------------------------------------------
 
 set corner $::env(HANDOFF_CORNER)
@@ -38,5 +38,18 @@ foreach clock {clk ring_clk} {
   set reference [get_pins [lindex $words [expr {[lsearch $words -reference_pin] + 1}]]]
   puts $out [format "%-14s %.6g" ${clock}_late [get_property $reference arrival_max_rise]]
   puts $out [format "%-14s %.6g" ${clock}_early [get_property $reference arrival_min_rise]]
+}
+close $out
+
+# Input slews that the sign-off driving cells give at each pin, for the models
+set out [open $::env(HANDOFF_SLEW) w]
+puts $out "corner         $corner"
+puts $out "unit           [sta::unit_scale_abbreviation time][sta::unit_suffix time]"
+foreach port [all_inputs] {
+  set line [list [get_full_name $port]]
+  foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+    lappend line [format %.6g [get_property $port $property]]
+  }
+  puts $out $line
 }
 close $out

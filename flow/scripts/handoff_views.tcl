@@ -22,8 +22,8 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 
-# The SDC has no driving cell and no load, so that the port arcs are tables
-# over the top's own slews and loads.
+# The SDC has no driving cell and no load, so that the output arcs are tables
+# over the top's own loads. It sets the input slews of the sign-off drivers.
 set ::clock_tree_built 1
 set ::nlc_corner $corner
 read_sdc $::env(HANDOFF_SDC)

@@ -36,6 +36,63 @@ def read_arrivals(path):
     return fields
 
 
+def read_slews(path):
+    """Return (corner, unit, [(port, max rise, max fall, min rise, min fall)]) of one slew file."""
+    fields = {}
+    slews = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            if len(words) == 2 and words[0] in ("corner", "unit"):
+                fields[words[0]] = words[1]
+                continue
+            try:
+                values = [float(word) for word in words[1:]]
+            except ValueError:
+                values = []
+            if len(values) != 4 or min(values) <= 0.0:
+                fail(f"{path}:{number}: unparsed line '{line.rstrip()}'")
+            slews.append((words[0].strip("{}"), words[1:]))
+    if "corner" not in fields or "unit" not in fields or not slews:
+        fail(f"{path}: no corner, no unit or no slews")
+    if not any(port in ("clk", "ring_clk") for port, _ in slews):
+        fail(f"{path}: no clock port among the slews")
+    return fields["corner"], fields["unit"], slews
+
+
+def slew_section(slew_files, arrivals):
+    """Return the model SDC's input transitions, one table for each corner."""
+    lines = [
+        "# ==============================================================================",
+        "# Input slews",
+        "# ==============================================================================",
+        "",
+        "# The models' input arcs are scalar, so they are written at the slews that",
+        "# the sign-off driving cell gives at each pin, without that cell's delay.",
+        "# Columns: port, max rise, max fall, min rise, min fall.",
+    ]
+    for path, fields in zip(slew_files, arrivals):
+        corner, unit, slews = read_slews(path)
+        if corner != fields["corner"] or unit != fields["unit"]:
+            fail(f"{path}: corner {corner} in {unit}, arrivals at {fields['corner']} in {fields['unit']}")
+        lines.append(f"set ::nlc_input_slew({corner}) {{")
+        for port, values in slews:
+            lines.append(f"  {{{port}}}".ljust(22) + " ".join(value.rjust(9) for value in values))
+        lines.append("}")
+    lines += [
+        "foreach {port max_rise max_fall min_rise min_fall} $::nlc_input_slew($::nlc_corner) {",
+        "  set_input_transition -max -rise $max_rise [get_ports $port]",
+        "  set_input_transition -max -fall $max_fall [get_ports $port]",
+        "  set_input_transition -min -rise $min_rise [get_ports $port]",
+        "  set_input_transition -min -fall $min_fall [get_ports $port]",
+        "}",
+        "",
+    ]
+    return lines
+
+
 def header(name, description, arrivals, root):
     rule = "# " + "-" * 78
     lines = [rule, f"# {name}", f"# {description}", rule, ""]
@@ -139,6 +196,7 @@ def main():
     parser.add_argument("--arrivals", nargs=2, required=True, help="measured files, slow then fast")
     parser.add_argument("--description", required=True)
     parser.add_argument("--model", action="store_true", help="leave out drivers and loads")
+    parser.add_argument("--slews", nargs=2, help="measured input slews, slow then fast, for --model")
     parser.add_argument("--root", default=".")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -151,6 +209,10 @@ def main():
 
     name = os.path.basename(args.out)
     text = header(name, args.description, arrivals, os.path.abspath(args.root))
+    if args.model:
+        if not args.slews:
+            fail("--model needs --slews")
+        text += slew_section(args.slews, arrivals)
     text += rewrite(lines, args.model)
     with open(args.out, "w") as handle:
         handle.write("\n".join(text) + "\n")
