@@ -134,6 +134,9 @@ HANDOFF_SIGNAL_nlc_sg13g2 = Metal2 Metal5
 HANDOFF_SUPPLY_nlc_asap7  = M8 M9
 HANDOFF_SUPPLY_nlc_sg13g2 = TopMetal1
 
+# Antenna areas on the abstract's pins, where the kit has antenna rules
+HANDOFF_ANTENNA_nlc_sg13g2 = 1
+
 # ICG test enables held at 1 stop the timer's clock on ASAP7
 HANDOFF_FREE_SCAN_EN_nlc_asap7 = 1
 
@@ -162,8 +165,10 @@ handoff-%:
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_$(mode)_$(corner) \
 		HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) HANDOFF_DIR=$(CURDIR)/build/handoff/$* \
 		HANDOFF_ODB=$(call eco_results_of,$*)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$*,$(corner)) \
-		HANDOFF_SDC=$(call handoff_work,$*)/$*_$(mode)_model.sdc \
+		HANDOFF_SDC=$(call handoff_work,$*)/$*_$(mode)_model.sdc HANDOFF_PINS=$(call handoff_work,$*)/pins.txt \
 		HANDOFF_FREE_SCAN_EN=$(if $(HANDOFF_FREE_SCAN_EN_$*),1,0) > /dev/null &&)) true
+	$(if $(HANDOFF_ANTENNA_$*),$(PYTHON) scripts/handoff/lef_antenna.py --lef build/handoff/$*/megrez_nlc.lef \
+		--cell-lefs $(call kit_setting,$*,SC_LEF) --pins $(call handoff_work,$*)/pins.txt)
 
 	cp $(call eco_results_of,$*)/6_final.gds build/handoff/$*/megrez_nlc.gds
 	$(foreach corner,slow fast,cp $(call handoff_spef,$*,$(corner)) build/handoff/$*/megrez_nlc_$(corner).spef &&) true
@@ -176,7 +181,7 @@ handoff_readback = $(PYTHON) scripts/handoff/readback.py --level $1 --views buil
 	--slow-libs "$(call kit_setting,$1,SLOW_LIB_FILES)" --fast-libs "$(call kit_setting,$1,FAST_LIB_FILES)" \
 	--die $(HANDOFF_DIE_$1) --signal-layers $(HANDOFF_SIGNAL_$1) --supply-layers $(HANDOFF_SUPPLY_$1) \
 	--flat build/signoff/$1/timing --flat-corners $(spef_slow_$1) $(spef_fast_$1) \
-	--arrivals $(call handoff_work,$1)
+	--arrivals $(call handoff_work,$1) $(if $(HANDOFF_ANTENNA_$1),--antenna)
 
 # The read-back on bad views: one pin moved to another edge of the LEF, and
 # each mode's fast model replaced by the slow one. It succeeds only if every

@@ -33,7 +33,7 @@ the ADC whose samples it takes.
 
 ``make handoff`` writes the views of each level to ``build/handoff/LEVEL``
 from the ECO's final database and the sign-off parasitics, and reads them
-back (section 12). The files are listed in the following table.
+back (section 13). The files are listed in the following table.
 
 ============================== =================================================
 File                           Contents
@@ -55,7 +55,27 @@ Each model is written in a session that holds only its own corner's
 Liberty, so the fast model carries fast clock-to-output delays. The models
 are written from the mode's constraints without the driving cell and the
 load, so the output arcs are tables over the load that the chip presents.
-The input setup and hold arcs are scalar, taken at an ideal input slew.
+The input setup and hold arcs and the clock tree delays are scalar. They
+hold at the input slews that the assumed buffer of section 5 gives at each
+pin of the final layout, applied as a ramp at the pin. Those slews are
+given in the following table, in ps for ASAP7 and ns for IHP, as the
+largest rising or falling value.
+
+=========== ====== ========== ========== ================
+Level       Corner clk        ring_clk   Other inputs
+=========== ====== ========== ========== ================
+nlc_asap7   slow   38.3       28.1       9.5 to 86.8
+nlc_asap7   fast   19.7       14.8       5.2 to 37.0
+nlc_sg13g2  slow   0.205      0.240      0.024 to 0.225
+nlc_sg13g2  fast   0.075      0.085      0.010 to 0.074
+=========== ====== ========== ========== ================
+
+A chip whose tree reaches the clock pins with a faster edge sees a shorter
+tree inside the block than the models hold. A ramp at the pin reaches the
+first tree buffer more slowly than the assumed buffer's edge does over the
+same wire. At the IHP ``ring_clk`` pin, slow corner, the first buffer saw
+0.300 ns against 0.252 ns and took 0.034 ns longer (without derates), so
+the models hold slightly more tree delay than the flat sign-off timing.
 
 The SDC files stand alone. The mean clock arrival enters as numbers, one
 set for each corner, measured on the final layout with the sign-off
@@ -67,8 +87,12 @@ register outside the block is taken to be clocked at that mean arrival. The
 crossings inside the block are applied only where the netlist is linked,
 since the models already contain them.
 
-The models carry no derates of their own. The chip's 5% early and late
-derates on cell delays apply to the clock-to-output arcs as to any cell.
+The models carry no derates. The model writer leaves ``set_timing_derate``
+out of its arcs: the IHP hold arc of ``s_raw_tdata[5]`` came out at
+0.3223 ns with and without the 5% derates, the figure of its path without
+derates. The chip's derates apply to the clock-to-output arcs as to any
+cell, but not inside the setup and hold arcs, so the chip must keep the
+margin of section 13 on its port paths.
 
 3 Outline and pins
 ==================
@@ -86,6 +110,15 @@ nlc_sg13g2  1436.4 x 718.2    Metal2 to Metal5   TopMetal1      Metal1, TopMetal
 
 The ASAP7 level has 253 signal pins (227 south, 26 west) and the IHP level
 205 (179 south, 26 west). TopMetal2 is left to the chip on IHP.
+
+The IHP abstract states the antenna areas of each signal pin, summed from
+the kit's cell LEF over the cells on the pin's net inside the block: the
+gate area of the input buffers and delay cells that an input reaches, and
+the diffusion area of an output's driver and of any diode on the net. It
+states no partial metal area, so the chip's antenna check counts only its
+own wiring up to the pin. The 16 low bits of ``s_raw_tdata`` (bits 0 to 3
+of each lane) reach no cell and state no area. The ASAP7 kit has no
+antenna rules and its abstract states none.
 
 4 Clocks
 ========
@@ -292,7 +325,9 @@ Term  Expression Order nlc_asap7  nlc_sg13g2
 on any failure. The abstract is read with the kit's technology LEF and its
 outline, pin edges, pin layers and supply pin layers are compared with
 section 3. The netlist is linked against the kit's Liberty of the slow
-corner. Each model is timed in OpenSTA in a wrapper with the hand-off SDC of
+corner. On IHP every output pin must state a diffusion area and every
+input that reaches a cell in the netlist a gate or diffusion area, while
+an input that reaches none must state neither. Each model is timed in OpenSTA in a wrapper with the hand-off SDC of
 its mode at its corner, and its port slacks are compared with those of the
 flat sign-off run (``build/signoff/LEVEL/timing/MODE/CORNER``).
 
@@ -311,37 +346,45 @@ the model's latest tree delay. The resets, whose sign-off bound is a
 clock-gate enable are reported but not compared.
 
 ``make handoff-faults`` runs the read-back on a copy of the abstract with
-one south pin moved to the west edge and with each mode's slow model given
-as the fast one, and succeeds only if every fault is caught.
+one south pin moved to the west edge (and on IHP the antenna areas of one
+input removed) and with each mode's slow model given as the fast one, and
+succeeds only if every fault is caught.
 
-The results of the functional mode on the databases of run r14 are given in
-the following table, in ps for ASAP7 and ns for IHP. Each row gives the
-port with the worst flat slack and the port with the largest gap against
-its tolerance. The shift models give the same largest gaps.
+The results of the functional mode in the release run r16 are given in the
+following table, in ps for ASAP7 and ns for IHP. Each row gives the port
+with the worst flat slack and the port with the largest gap against its
+tolerance. The shift models give the same largest gaps.
 
 =========== ====== ====== ====================== ======= ======= ================ ====== =========
 Level       Corner Check  Worst port             Flat    Model   Largest gap at   Gap    Tolerance
 =========== ====== ====== ====================== ======= ======= ================ ====== =========
-nlc_asap7   slow   setup  scan_out[6]            188.3   177.1   ring_shift       39.5   49.2
-nlc_asap7   slow   hold   scan_in[7]             19.93   49.98   s_raw_tvalid     42.9   49.1
-nlc_asap7   fast   setup  scan_out[6]            311.5   302.7   ring_shift       28.3   30.7
-nlc_asap7   fast   hold   scan_in[5]             8.374   27.57   scan_in[7]       15.1   20.0
-nlc_sg13g2  slow   setup  scan_in[3]             1.264   1.426   ring_update      0.199  0.269
-nlc_sg13g2  slow   hold   s_raw_tdata[43]        0.348   0.583   s_raw_tdata[5]   0.282  0.270
-nlc_sg13g2  fast   setup  scan_in[6]             2.107   2.192   ring_capture     0.142  0.157
-nlc_sg13g2  fast   hold   s_raw_tdata[16]        0.072   0.162   ring_sdo         0.047  0.069
+nlc_asap7   slow   setup  scan_out[6]            188.3   166.4   ring_shift       43.6   49.8
+nlc_asap7   slow   hold   scan_in[7]             19.93   45.07   scan_in[7]       25.1   37.3
+nlc_asap7   fast   setup  scan_out[6]            311.5   298.8   ring_shift       29.7   31.1
+nlc_asap7   fast   hold   scan_in[5]             8.374   25.71   scan_in[7]       13.4   20.4
+nlc_sg13g2  slow   setup  scan_in[3]             1.264   1.497   ring_capture     0.402  0.399
+nlc_sg13g2  slow   hold   s_raw_tdata[43]        0.348   0.524   s_raw_tdata[5]   0.212  0.281
+nlc_sg13g2  fast   setup  scan_in[6]             2.107   2.213   ring_capture     0.165  0.158
+nlc_sg13g2  fast   hold   s_raw_tdata[16]        0.072   0.139   scan_in[7]       0.061  0.107
 =========== ====== ====== ====================== ======= ======= ================ ====== =========
 
-The ASAP7 read-back passes. The IHP read-back fails at the slow corner on
-input hold, in both modes: at ``s_raw_tdata[5]`` the gap is 0.282 ns
-against a tolerance of 0.270 ns. The model's hold arc of that input
-(0.2525 ns) is 0.197 ns below the flat path's derated equivalent (0.450
-ns), more than the 0.181 ns that the tolerance allows for the derates; the
-cause inside the model writer is open (run r14, section 8). The port's
-hold slack is over 1 ns there, and at the fast corner, where hold binds,
-every port is within tolerance.
+The ASAP7 read-back passes. The IHP read-back fails on setup at
+``ring_capture`` in both modes, by 3 ps at the slow corner and 7 ps at the
+fast one. The flat path from that pin runs through ten placement buffers
+to a ring register (4.86 ns without derates at the slow corner), so the
+derates that the models lack make up 0.308 ns of the 0.402 ns gap, the
+spread 0.071 ns and the ramp at the ``ring_clk`` pin most of the rest
+(run r16, section 3). The tolerance leaves the ramp out. The port's setup
+slack is over 4 ns in either case.
 
-The models read better than the flat run on input hold, by up to 43 ps on
-ASAP7 and 0.28 ns on IHP at the slow corner. A chip that closes its port
-paths on the models should keep at least those figures as margin there,
-or time the instances flat with the netlist and the SPEF.
+Before the models took the input slews (run r15 and earlier), the IHP
+read-back failed instead on input hold at the slow corner, 0.282 ns at
+``s_raw_tdata[5]`` against 0.270 ns. The ideal edge at the pin had made
+the first ``clk`` buffer 0.09 ns faster than the assumed buffer's edge.
+
+The models read better than the flat run at the slow corner by up to 40 ps
+(ASAP7) and 0.21 ns (IHP) on hold and 44 ps and 0.40 ns on setup, and at
+the fast corner, where hold binds, by up to 22 ps and 0.087 ns on hold. A
+chip that closes its port paths on the models should keep at least those
+figures as margin there, or time the instances flat with the netlist and
+the SPEF.

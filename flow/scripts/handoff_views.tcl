@@ -50,4 +50,18 @@ write_timing_model -library_name megrez_nlc_${mode}_$corner $out/megrez_nlc_${mo
 if {$corner eq "slow" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $out/megrez_nlc.lef
   write_verilog -remove_cells [find_physical_only_masters] $out/megrez_nlc.v
+
+  # Cells on each signal pin's net, for the abstract's antenna areas
+  set pins [open $::env(HANDOFF_PINS) w]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    puts $pins [$bterm getName]
+    foreach iterm [$net getITerms] {
+      puts $pins "[$bterm getName] [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]"
+    }
+  }
+  close $pins
 }

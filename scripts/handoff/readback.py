@@ -80,8 +80,12 @@ def check_lef(args, lef, verdicts, log):
     size = None
     levels = {}
     shapes = {}
+    gate_models = set()
     for words in lines:
-        if words[0] == "dbu" and len(words) == 2:
+        if words[0] == "gate_model" and len(words) == 3:
+            if words[2] == "1":
+                gate_models.add(words[1])
+        elif words[0] == "dbu" and len(words) == 2:
             dbu = float(words[1])
         elif words[0] == "layer" and len(words) == 3:
             levels[words[1]] = int(words[2])
@@ -140,7 +144,41 @@ def check_lef(args, lef, verdicts, log):
     if supply_misses:
         detail += ", off: " + "; ".join(supply_misses)
     verdicts.record(len(supplies) >= 2 and not supply_misses, "lef supply pins", detail)
-    return {name for name in shapes if name not in supplies}
+    return {name for name in shapes if name not in supplies}, gate_models
+
+
+def lef_diff_areas(lef):
+    """Return {pin: diffusion area} of the abstract's pins that state one."""
+    with open(lef) as handle:
+        text = handle.read()
+    areas = {}
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        values = re.findall(r"ANTENNADIFFAREA\s+([\d.]+)", match.group(2).split("PORT")[0])
+        if values:
+            areas[match.group(1)] = sum(float(value) for value in values)
+    return areas
+
+
+def check_antennas(lef, gate_models, ports, verdicts):
+    """Every pin that reaches a cell inside states its gate or diffusion area."""
+    diffs = lef_diff_areas(lef)
+    misses = []
+    for name, (direction, cells) in sorted(ports.items()):
+        has_gate = name in gate_models
+        has_diff = diffs.get(name, 0.0) > 0.0
+        if direction == "output" and not has_diff:
+            misses.append(f"{name} (output) without a diffusion area")
+        elif direction == "input" and cells and not (has_gate or has_diff):
+            misses.append(f"{name} reaches {cells} cell pins without an area")
+        elif direction == "input" and not cells and (has_gate or has_diff):
+            misses.append(f"{name} reaches no cell but states an area")
+    inputs = sum(1 for direction, _ in ports.values() if direction == "input")
+    unconnected = sorted(name for name, (direction, cells) in ports.items() if direction == "input" and not cells)
+    detail = (f"{len(gate_models)} gate areas, {len(diffs)} diffusion areas, "
+              f"{len(unconnected)} of {inputs} inputs reach no cell")
+    if misses:
+        detail += f", {len(misses)} off: " + "; ".join(misses[:4])
+    verdicts.record(not misses, "lef antennas", detail)
 
 
 # ==============================================================================
@@ -153,14 +191,14 @@ def check_netlist(args, netlist, verdicts, log):
                         {"READBACK_LIBS": args.slow_libs, "READBACK_NETLIST": netlist}, log)
     counts = None
     unresolved = []
-    ports = set()
+    ports = {}
     for words in lines:
         if words[0] == "instances" and len(words) == 3:
             counts = [int(value) for value in words[1:]]
         elif words[0] == "unresolved" and len(words) == 3:
             unresolved.append(f"{words[1]} ({words[2]})")
-        elif words[0] == "port" and len(words) == 3:
-            ports.add(words[1])
+        elif words[0] == "port" and len(words) == 4:
+            ports[words[1]] = (words[2], int(words[3]))
         else:
             bad_line(words)
     if counts is None:
@@ -169,7 +207,7 @@ def check_netlist(args, netlist, verdicts, log):
     if unresolved:
         detail += ": " + "; ".join(unresolved[:4])
     verdicts.record(counts[0] > 0 and counts[1] == 0, "netlist link", detail)
-    return {port for port in ports if port not in ("VDD", "VSS")}
+    return {port: value for port, value in ports.items() if port not in ("VDD", "VSS")}
 
 
 # ==============================================================================
@@ -416,14 +454,20 @@ def readback(args, views, work):
             verdicts.record(False, item, f"{type(error).__name__}: {error}")
             return None
 
-    lef_pins = guarded("lef", lambda: check_lef(args, paths["lef"], verdicts,
+    lef_read = guarded("lef", lambda: check_lef(args, paths["lef"], verdicts,
                                                 os.path.join(work, "lef.log")), "lef")
     netlist_ports = guarded("netlist", lambda: check_netlist(args, paths["netlist"], verdicts,
                                                              os.path.join(work, "netlist.log")), "netlist")
-    if lef_pins is not None and netlist_ports is not None:
-        only = sorted(lef_pins ^ netlist_ports)
+    if lef_read is not None and netlist_ports is not None:
+        lef_pins, gate_models = lef_read
+        only = sorted(lef_pins ^ set(netlist_ports))
         verdicts.record(not only, "ports", f"{len(netlist_ports)} in the netlist and the LEF"
                         + (f", in one only: {' '.join(only[:6])}" if only else ""))
+        if args.antenna:
+            guarded("lef antennas", lambda: check_antennas(paths["lef"], gate_models, netlist_ports, verdicts),
+                    "lef", "netlist")
+    elif args.antenna:
+        verdicts.record(False, "lef antennas", "not run, the abstract or the netlist was not read")
 
     for mode in MODES:
         for corner in CORNERS:
@@ -456,6 +500,21 @@ def move_pin_west(lef, out):
     raise RuntimeError(f"no south pin in {lef}")
 
 
+def strip_antenna(lef):
+    """Remove the antenna areas of the first pin that states a gate area, in place."""
+    with open(lef) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", text, re.M | re.S):
+        body = match.group(2)
+        if "ANTENNAGATEAREA" not in body:
+            continue
+        stripped = re.sub(r"^\s*ANTENNA\w+[^;]*;\n", "", body, flags=re.M)
+        with open(lef, "w") as handle:
+            handle.write(text[:match.start(2)] + stripped + text[match.end(2):])
+        return match.group(1)
+    raise RuntimeError(f"no pin with a gate area in {lef}")
+
+
 def faults(args):
     work = os.path.join(args.out, "views")
     os.makedirs(work, exist_ok=True)
@@ -465,6 +524,8 @@ def faults(args):
     moved = move_pin_west(os.path.join(args.views, "megrez_nlc.lef"), lef)
     views["lef"] = lef
     print(f"fault: {moved} moved to the west edge of the LEF")
+    if args.antenna:
+        print(f"fault: antenna areas of {strip_antenna(lef)} removed from the LEF")
 
     for mode in MODES:
         wrong = os.path.join(work, f"megrez_nlc_{mode}_fast.lib")
@@ -473,7 +534,7 @@ def faults(args):
         print(f"fault: slow {mode} model given as the fast one")
 
     failed = readback(args, views, os.path.join(args.out, "readback"))
-    expected = ["lef pin edges"] + [f"model {mode} fast {check}" for mode in MODES
+    expected = ["lef pin edges"] + (["lef antennas"] if args.antenna else []) + [f"model {mode} fast {check}" for mode in MODES
                                     for check in ("corner", "setup", "hold")]
     missed = [item for item in expected if item not in failed]
     extra = [item for item in failed if item not in expected]
@@ -499,6 +560,7 @@ def main():
     parser.add_argument("--flat", required=True)
     parser.add_argument("--flat-corners", nargs=2, required=True)
     parser.add_argument("--arrivals", required=True, help="folder of the measured arrival files")
+    parser.add_argument("--antenna", action="store_true", help="the abstract must state antenna areas")
     parser.add_argument("--out", required=True)
     parser.add_argument("--faults", action="store_true")
     args = parser.parse_args()

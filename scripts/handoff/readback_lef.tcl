@@ -23,6 +23,7 @@ if {$master eq "NULL"} {
 puts "readback size [$master getWidth] [$master getHeight]"
 
 foreach mterm [$master getMTerms] {
+  puts "readback gate_model [$mterm getName] [$mterm hasDefaultAntennaModel]"
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [$box getTechLayer]

@@ -21,5 +21,7 @@ foreach inst $instances {
 puts "readback instances [llength $instances] $unresolved"
 
 foreach port [get_ports *] {
-  puts "readback port [get_full_name $port] [get_property $port direction]"
+  set name [get_full_name $port]
+  set cells [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
+  puts "readback port $name [get_property $port direction] $cells"
 }
