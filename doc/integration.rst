@@ -372,9 +372,10 @@ The ASAP7 read-back passes. The IHP read-back fails on setup at
 ``ring_capture`` in both modes, by 3 ps at the slow corner and 7 ps at the
 fast one. The flat path from that pin runs through ten placement buffers
 to a ring register (4.86 ns without derates at the slow corner), so the
-derates that the models lack make up 0.308 ns of the 0.402 ns gap, the
-spread 0.071 ns and the ramp at the ``ring_clk`` pin most of the rest
-(run r16, section 3). The tolerance leaves the ramp out. The port's setup
+derates that the models lack make up 0.308 ns of the 0.402 ns gap and the
+spread 0.071 ns. The remaining 0.023 ns arises at the ``ring_clk`` pin,
+where the models take a ramp in place of the assumed buffer (run r16,
+section 4). The tolerance leaves that part out. The port's setup
 slack is over 4 ns in either case.
 
 Before the models took the input slews (run r15 and earlier), the IHP

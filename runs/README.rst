@@ -322,3 +322,13 @@ the first column.
      - 0 (drc, lvs pass)
      - as r14
      - as r14
+   * - r16
+     - nlc_asap7, 7 and nlc_sg13g2, 4, base, clean checkout
+     - ECO, whole sign-off run (SIGNOFF OPEN on both, mutants), hand-off views (read-back: ASAP7 pass, IHP fails on ring_capture setup)
+     - +1.63 ps, +0.0668 ns (as r14)
+     - 0
+     - +8.37 ps, +0.0514 ns
+     - 0
+     - 0 (drc, lvs pass)
+     - as r14
+     - as r14

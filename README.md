@@ -21,21 +21,27 @@ scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**: the mutants stay open on both levels,
-and release 1.0 is not declared. One `make -k -j2 signoff` from a clean
-checkout of commit c40925a (run r15, 2 h 29 min) built both levels to GDS,
-extracted them with the sign-off command, ran the ECO, the whole sign-off
-run and the own checks:
+The block is **not signed off**, and release 1.0 is **not declared**. The
+mutants stay open on both levels, so `signoff run --release` gives
+SIGNOFF FAIL on both, and the IHP hand-off read-back misses its tolerance
+on one port. The release run r16 repeated every figure from a clean
+checkout and wrote the hand-off views of both levels.
+
+The release run r16 (commit d994099, 2 h 29 min and 3 min) ran `make -k -j2 signoff`
+and then `make handoff` from a clean checkout with `build/` linked to an
+empty folder. It built both levels to GDS, extracted them with the
+sign-off command, ran the ECO, the whole sign-off run and the own checks,
+and wrote and read back the hand-off views:
 
 - `nlc_asap7`: SIGNOFF OPEN, 26 checks passed, only mutants open (23 of
-  30). Setup +1.63 ps, hold +8.37 ps. Own checks PASS.
+  30). Setup +1.63 ps, hold +8.37 ps. Own checks PASS. HANDOFF READBACK
+  PASS.
 - `nlc_sg13g2`: SIGNOFF OPEN, 27 checks passed, only mutants open (22 of
-  30). Setup +0.0668 ns, hold +0.0514 ns. Own checks PASS.
+  30). Setup +0.0668 ns, hold +0.0514 ns. Own checks PASS. HANDOFF
+  READBACK FAIL on setup at `ring_capture`, 0.402 ns against 0.399 ns.
 
-Every recorded figure of r15 equals that of run r14 (commit 9771b3c), whose
-record gives the stages, the slack of every mode and corner and the hold
-buffers. In r14 the IHP verdict was SIGNOFF FAIL only on a pending row for
-IHP setup that nothing failed under any more; c40925a removed it.
+Every figure that the sign-off run records equals those of runs r14 and
+r15. The run record `runs/r16_release_run.rst` compares them.
 
 The RTL is frozen at commit 366877c. A later RTL change needs a reason from
 a report, a review or a failing test. The block is flat on each product, so
@@ -51,7 +57,8 @@ power-grid, scan, clock-tree, repair, buffer-chain and ECO scripts
 r14), setup and hold at every mode and corner on both levels, DRC, LVS,
 antennas, IR drop, power, clock skew at the port registers, the own checks
 with their fault runs, the miter proofs of the saturation survivors, the
-hand-off views with their read-back on ASAP7 (`make handoff`), the
+hand-off views of both levels with their read-back (`make handoff`,
+which IHP misses on one port), the
 integration notes (`doc/integration.rst`), and CI with coverage.
 
 Open:
@@ -61,21 +68,23 @@ Open:
   changes no output under legal inputs. The saturation guard needs a sum
   of at least 2,080,112,640, and `|e| <= 2^16` over at most 2^14 frames
   keeps every legal sum within 2^30.
-- IHP hand-off read-back: fails at the slow corner on input hold, 0.282 ns
-  against its tolerance of 0.270 ns at `s_raw_tdata[5]` (run r14,
-  section 8). The model writer's hold arc lies 0.197 ns below the flat
-  path's; its cause is open. The fast corner, where hold binds, passes.
-- No release: `signoff run --release` on r15's build gives SIGNOFF FAIL on
-  both levels, failed only by mutants (27 and 28 checks passed, run r15), so release 1.0 is not
-  declared, and no release run was made.
+- IHP hand-off read-back: setup at `ring_capture` reads 0.402 ns better on
+  the model than flat at the slow corner (tolerance 0.399 ns) and 0.165 ns
+  at the fast corner (tolerance 0.158 ns), in both modes. The model writer
+  leaves the 5% derates out (0.308 ns on that 4.9 ns path), and the
+  tolerance covers them and the spread of the reference register but not
+  the ramp at the `ring_clk` pin (run r16, section 4).
+- Release 1.0: `signoff run --release` gives SIGNOFF FAIL on both levels
+  on r16's build, failed only by mutants, so 1.0 is not declared.
 
 ## Targets and results
 
-Both columns come from the clean run r15 at commit c40925a, whose figures
-equal those of r14 at commit 9771b3c, and are in `runs/signoff.csv`. The
-Source column names r14, whose record holds the details. Timing is at the slow corner for setup and the fast
-corner for hold, with scan flip-flops, clock gates, 5% derates and the
-specified uncertainty; every mode and corner is in the run record.
+Both columns come from the release run r16 at commit d994099, whose
+figures equal those of r14 at commit 9771b3c and r15, and are in
+`runs/signoff.csv`. The Source column names the run whose record holds the
+details. Timing is at the slow corner for setup and the fast corner for
+hold, with scan flip-flops, clock gates, 5% derates and the specified
+uncertainty; every mode and corner is in the run record.
 
 | Target | Specification | nlc_asap7 | nlc_sg13g2 | Source |
 |---|---|---|---|---|
@@ -90,7 +99,7 @@ specified uncertainty; every mode and corner is in the run record.
 | Port registers from mean clk arrival | 30 ps / 300 ps | 13.4 ps | 115 ps | r14 |
 | Coverage, lines and branches | 90% | 99.3%, 96% | 99.3%, 96% | r14 |
 | Mutants | 26 of 30 | 23 | 22 | r12, r14 |
-| Size | about 46,000 / 39,500 cells | 48,929 logic cells | 39,500 logic cells | r01, r14 |
+| Size | about 46,000 / 29,000 cells, planned 49,000 / 39,500 after trial synthesis | 48,929 logic cells | 39,500 logic cells | r01, r14 |
 | Outline | frozen, 2:1, long edge south | 154.44 x 77.22 um | 1436.4 x 718.2 um | floorplan script |
 | Starting utilization | 58% with scan cells | 58.00% | 57.99% | own check |
 | Pin sides and order | south in order, others west | 227 south in order, 26 west | 179 south in order, 26 west | own check |
@@ -100,10 +109,39 @@ specified uncertainty; every mode and corner is in the run record.
 | Hold buffers, ASAP7 | | 515 (2,108 in r10) | | r14 |
 | Frames per cycle | at least 1.0 | 1.0 | 1.0 | bench, workload |
 | Loop latency | at most 9 cycles | 8 | 8 | bench, workload |
-| Hand-off read-back | within the stated tolerance | pass | fails on slow input hold | r14 |
+| Hand-off read-back | within the stated tolerance | pass | fails on `ring_capture` setup by 3 ps (slow) and 7 ps (fast) | r16 |
 
 The IHP planned size is corrected by trial synthesis: K = 4, the smallest
 K, gives 31,686 logic cells with the early ABC pass and 39,501 without it.
+
+## Release 1.0
+
+Release 1.0 is not declared, because `signoff run --release` fails on the
+mutants of both levels and the IHP read-back misses its tolerance. The
+candidate is given in the following table.
+
+| Item | Value |
+|---|---|
+| Candidate commit | d994099; later commits change records and documents only |
+| Frozen RTL | 366877c |
+| Release run | r16: `make -k -j2 signoff`, then `make -k -j2 handoff`, from a clean checkout of d994099 |
+| Release run against this README | every figure equal (`runs/r16_release_run.rst`, section 2) |
+| `signoff run --release`, nlc_asap7 | SIGNOFF FAIL, 27 checks passed; failed: mutants |
+| `signoff run --release`, nlc_sg13g2 | SIGNOFF FAIL, 28 checks passed; failed: mutants |
+| Hand-off read-back | nlc_asap7 PASS; nlc_sg13g2 FAIL on `ring_capture` setup |
+
+`make handoff` writes the hand-off of each level to `build/handoff/LEVEL`,
+with the files given in the following table. `doc/integration.rst`
+describes their use.
+
+| File | Contents |
+|---|---|
+| `megrez_nlc.gds` | Layout from the ECO's final database |
+| `megrez_nlc.lef` | Abstract, with antenna areas on IHP |
+| `megrez_nlc.v` | Final netlist with scan |
+| `megrez_nlc_slow.spef`, `megrez_nlc_fast.spef` | Sign-off parasitics |
+| `megrez_nlc_MODE_CORNER.lib` | Timing models of `func` and `shift` at the slow and fast corners |
+| `LEVEL_func.sdc`, `LEVEL_shift.sdc` | Constraints of both modes, standing alone |
 
 ## Use
 
