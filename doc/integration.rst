@@ -383,9 +383,71 @@ read-back failed instead on input hold at the slow corner, 0.282 ns at
 ``s_raw_tdata[5]`` against 0.270 ns. The ideal edge at the pin had made
 the first ``clk`` buffer 0.09 ns faster than the assumed buffer's edge.
 
-The models read better than the flat run at the slow corner by up to 40 ps
-(ASAP7) and 0.21 ns (IHP) on hold and 44 ps and 0.40 ns on setup, and at
-the fast corner, where hold binds, by up to 22 ps and 0.087 ns on hold. A
-chip that closes its port paths on the models should keep at least those
-figures as margin there, or time the instances flat with the netlist and
-the SPEF.
+The models read better than the flat run by up to the gaps in the table,
+so a chip that closes its port paths on them keeps those gaps as margin
+(section 14).
+
+14 Known issues
+===============
+
+Release 1.0 is not signed off. The items that stay open on each product,
+and what the chip does about them, are given in the following table.
+
+=========== ================================ ===============================================
+Product     Open item                        Action at the chip
+=========== ================================ ===============================================
+nlc_asap7   Mutant survivors, 7 of 30        None. No survivor changes a pin or the readback
+nlc_asap7   Models without the block derates Keep the margins of the second table
+nlc_sg13g2  Mutant survivors, 8 of 30        None. No survivor changes a pin or the readback
+nlc_sg13g2  Models without the block derates Keep the margins of the second table
+nlc_sg13g2  ``ring_capture`` read-back gap   Keep 0.402 ns (slow) and 0.165 ns (fast) of
+                                             setup margin at ``ring_capture``
+=========== ================================ ===============================================
+
+The mutants check needs 26 of 30 injected faults caught, and the bench
+catches 23 on ASAP7 and 22 on IHP. Five survivors of both products sit
+in the saturation guard of the correlators, whose changed compares fire
+only from a sum of 2,080,112,640. The error word is at most 2^16 in
+magnitude and an accumulation holds at most 2^14 frames, so a legal sum
+stays within 2^30 and the guard never acts. The miter proofs in
+``tests/formal/mutants`` (``make formal``) show for each of these
+correlator copies that its sums and flag equal the design's under legal
+operands, and a control copy that legal sums do reach fails as it must.
+Two survivors hold the clock gates of a disabled term open. The registers
+that they load are overwritten by the 11 frames that follow the term's
+enable before any correlator reads them. On IHP the eighth survivor
+forces the closing enable of term 1 in status bit 0, which changes the
+bit only after a saturated accumulation and so needs the same sum. The
+proofs cover the correlator alone. The error bound and the frame count
+that they assume, and the flush of the disabled-term gates, were argued
+from the design and not proved (run r12).
+
+The timing models carry no on-chip variation of the block, because the
+model writer leaves the 5% derates of the sign-off run out. A model
+therefore reads better than the flat sign-off timing of the same port.
+The largest such gap of each corner and check, taken over the compared
+ports in run r16, is given in the following table (ps on ASAP7, ns on
+IHP). The ``func`` and ``shift`` models gave the same figures, and the
+resets and ports whose flat path ends at a clock-gate enable were not
+compared.
+
+=========== ====== ========== ========== ===================================
+Product     Corner Setup      Hold       Largest gap at
+=========== ====== ========== ========== ===================================
+nlc_asap7   slow   43.6       25.1       ``ring_shift``, ``scan_in[7]``
+nlc_asap7   fast   29.7       13.4       ``ring_shift``, ``scan_in[7]``
+nlc_sg13g2  slow   0.402      0.212      ``ring_capture``, ``s_raw_tdata[5]``
+nlc_sg13g2  fast   0.165      0.061      ``ring_capture``, ``scan_in[7]``
+=========== ====== ========== ========== ===================================
+
+A chip that times the block from the models keeps these gaps as margin on
+every port path at that corner and check, in both modes, or times the
+instances flat with the netlist and the SPEF, which needs no margin.
+
+On IHP the read-back fails at ``ring_capture``, where the setup gap of
+0.402 ns (slow) and 0.165 ns (fast) exceeds the tolerance of 0.399 ns and
+0.158 ns. The gap is 0.308 ns of derates, 0.071 ns of spread of the
+reference register and 0.023 ns at the ``ring_clk`` pin, where the model
+takes a ramp and the chip drives the pin's load of 0.12 to 0.14 pF. The
+port has over 4 ns of setup slack, so the margin of the table costs the
+chip nothing there.

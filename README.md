@@ -21,17 +21,16 @@ scan pins on the west edge.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 is **not declared**. The
-mutants stay open on both levels, so `signoff run --release` gives
-SIGNOFF FAIL on both, and the IHP hand-off read-back misses its tolerance
-on one port. The release run r16 repeated every figure from a clean
-checkout and wrote the hand-off views of both levels.
+Release 1.0 of both products is declared, and the block is **not signed
+off**: mutants stay open on both levels and the IHP hand-off read-back
+misses its tolerance on one port, after three attempts each.
 
-The release run r16 (commit d994099, 2 h 29 min and 3 min) ran `make -k -j2 signoff`
-and then `make handoff` from a clean checkout with `build/` linked to an
-empty folder. It built both levels to GDS, extracted them with the
-sign-off command, ran the ECO, the whole sign-off run and the own checks,
-and wrote and read back the hand-off views:
+The release run r16 (commit d994099, 2 h 29 min and 3 min on this
+machine) ran `make -k -j2 signoff` and then `make handoff` from a clean
+checkout with `build/` linked to an empty folder. It built both levels to
+GDS, extracted them with the sign-off command, ran the ECO, the whole
+sign-off run and the own checks, and wrote and read back the hand-off
+views:
 
 - `nlc_asap7`: SIGNOFF OPEN, 26 checks passed, only mutants open (23 of
   30). Setup +1.63 ps, hold +8.37 ps. Own checks PASS. HANDOFF READBACK
@@ -41,7 +40,8 @@ and wrote and read back the hand-off views:
   READBACK FAIL on setup at `ring_capture`, 0.402 ns against 0.399 ns.
 
 Every figure that the sign-off run records equals those of runs r14 and
-r15. The run record `runs/r16_release_run.rst` compares them.
+r15. The run record `runs/r16_release_run.rst` compares them. The run
+times depend on the machine and its load.
 
 The RTL is frozen at commit 366877c. A later RTL change needs a reason from
 a report, a review or a failing test. The block is flat on each product, so
@@ -61,21 +61,25 @@ hand-off views of both levels with their read-back (`make handoff`,
 which IHP misses on one port), the
 integration notes (`doc/integration.rst`), and CI with coverage.
 
-Open:
+Open, each with its row in `signoff/pending`:
 
-- Mutants: 23 of 30 caught on ASAP7 and 22 of 30 on IHP, against 26, after
-  three attempts (run r12), with rows in `signoff/pending`. Every survivor
-  changes no output under legal inputs. The saturation guard needs a sum
-  of at least 2,080,112,640, and `|e| <= 2^16` over at most 2^14 frames
-  keeps every legal sum within 2^30.
-- IHP hand-off read-back: setup at `ring_capture` reads 0.402 ns better on
-  the model than flat at the slow corner (tolerance 0.399 ns) and 0.165 ns
-  at the fast corner (tolerance 0.158 ns), in both modes. The model writer
-  leaves the 5% derates out (0.308 ns on that 4.9 ns path), and the
-  tolerance covers them and the spread of the reference register but not
-  the ramp at the `ring_clk` pin (run r16, section 4).
-- Release 1.0: `signoff run --release` gives SIGNOFF FAIL on both levels
-  on r16's build, failed only by mutants, so 1.0 is not declared.
+- `nlc_asap7:mutants:all`: 23 of 30 caught against 26, after three
+  attempts (run r12). Every survivor changes no output under legal inputs.
+  The saturation guard needs a sum of at least 2,080,112,640, and
+  `|e| <= 2^16` over at most 2^14 frames keeps every legal sum within
+  2^30.
+- `nlc_sg13g2:mutants:all`: 22 of 30 caught against 26, for the same
+  reason, and one status mask that needs the same unreachable sum.
+- `nlc_sg13g2_handoff_readback`: setup at `ring_capture` reads 0.402 ns
+  better on the model than flat at the slow corner (tolerance 0.399 ns)
+  and 0.165 ns at the fast corner (tolerance 0.158 ns), in both modes.
+  The model writer leaves the 5% derates out (0.308 ns on that 4.9 ns
+  path), and the tolerance covers them and the spread of the reference
+  register but not the ramp at the `ring_clk` pin (run r16, section 4).
+  The key has no colon because the read-back is the project's own
+  script.
+
+`doc/integration.rst`, section 14, tells the chip what to do about each.
 
 ## Targets and results
 
@@ -98,7 +102,7 @@ uncertainty; every mode and corner is in the run record.
 | Power, workload | | 24.4 mW | 79.4 mW | r14 |
 | Port registers from mean clk arrival | 30 ps / 300 ps | 13.4 ps | 115 ps | r14 |
 | Coverage, lines and branches | 90% | 99.3%, 96% | 99.3%, 96% | r14 |
-| Mutants | 26 of 30 | 23 | 22 | r12, r14 |
+| Mutants (open) | 26 of 30 | 23 | 22 | r12, r14 |
 | Size | about 46,000 / 29,000 cells, planned 49,000 / 39,500 after trial synthesis | 48,929 logic cells | 39,500 logic cells | r01, r14 |
 | Outline | frozen, 2:1, long edge south | 154.44 x 77.22 um | 1436.4 x 718.2 um | floorplan script |
 | Starting utilization | 58% with scan cells | 58.00% | 57.99% | own check |
@@ -109,26 +113,35 @@ uncertainty; every mode and corner is in the run record.
 | Hold buffers, ASAP7 | | 515 (2,108 in r10) | | r14 |
 | Frames per cycle | at least 1.0 | 1.0 | 1.0 | bench, workload |
 | Loop latency | at most 9 cycles | 8 | 8 | bench, workload |
-| Hand-off read-back | within the stated tolerance | pass | fails on `ring_capture` setup by 3 ps (slow) and 7 ps (fast) | r16 |
+| Hand-off read-back (open on IHP) | within the stated tolerance | pass | fails on `ring_capture` setup by 3 ps (slow) and 7 ps (fast) | r16 |
 
 The IHP planned size is corrected by trial synthesis: K = 4, the smallest
 K, gives 31,686 logic cells with the early ABC pass and 39,501 without it.
 
 ## Release 1.0
 
-Release 1.0 is not declared, because `signoff run --release` fails on the
-mutants of both levels and the IHP read-back misses its tolerance. The
-candidate is given in the following table.
+Release 1.0 is declared from the design commit d994099 and is not signed
+off. `signoff run --release`, in which nothing may be open, fails on the
+mutants of both levels, and that failure is the release's recorded
+verdict. The release is described in the following table.
 
 | Item | Value |
 |---|---|
-| Candidate commit | d994099; later commits change records and documents only |
+| Design commit | d994099 |
 | Frozen RTL | 366877c |
 | Release run | r16: `make -k -j2 signoff`, then `make -k -j2 handoff`, from a clean checkout of d994099 |
 | Release run against this README | every figure equal (`runs/r16_release_run.rst`, section 2) |
 | `signoff run --release`, nlc_asap7 | SIGNOFF FAIL, 27 checks passed; failed: mutants |
 | `signoff run --release`, nlc_sg13g2 | SIGNOFF FAIL, 28 checks passed; failed: mutants |
 | Hand-off read-back | nlc_asap7 PASS; nlc_sg13g2 FAIL on `ring_capture` setup |
+| Open items | the three rows of `signoff/pending` |
+
+The commit that declares the release was checked with
+`git diff --stat d994099 HEAD -- rtl tb model tests constraints flow scripts designs signoff Makefile .ci`.
+It lists one file, `signoff/pending`, to which the read-back row was
+added. That row has a key without a colon, which the sign-off command
+leaves to the project, so no build step and no verdict reads it, and the
+release run stands. Every other file there equals d994099.
 
 `make handoff` writes the hand-off of each level to `build/handoff/LEVEL`,
 with the files given in the following table. `doc/integration.rst`
