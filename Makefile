@@ -9,6 +9,8 @@ SIGNOFF ?= signoff
 JOBS    ?= 3
 
 include flow/flow.mk
+include eco/eco1.mk
+include eco/eco1_bench.mk
 
 .PHONY: all ci ci-parallel test formal cases picture model-test four-state bench mutants early floorplan-check signoff handoff routed-pictures clean
 
@@ -115,16 +117,23 @@ signoff-%: %-finish
 # ==============================================================================
 
 # Hand-off views of a signed-off level in build/handoff/LEVEL, written from the
-# ECO's database and the sign-off parasitics, and read back.
+# ECO's database and the sign-off parasitics, and read back. Another layout
+# variant is given as HANDOFF_VARIANT (eco1 for release 1.1), and its views
+# go to build/handoff/LEVEL_VARIANT.
 handoff: $(addprefix handoff-,$(LEVELS))
 
-handoff_work = $(CURDIR)/build/handoff/work/$1
+HANDOFF_VARIANT ?= eco
+handoff_name    = $(if $(filter eco,$(HANDOFF_VARIANT)),$1,$1_$(HANDOFF_VARIANT))
+handoff_results = $(call work_of,$1)/results/$(call platform_of,$1)/$1/$(HANDOFF_VARIANT)
+handoff_signoff = $(CURDIR)/build/signoff/$(call handoff_name,$1)
+handoff_dir     = build/handoff/$(call handoff_name,$1)
+handoff_work    = $(CURDIR)/build/handoff/work/$(call handoff_name,$1)
 
 # ORFS session with the level's settings, its logs kept in the work folder
-handoff_orfs = $(call orfs,$1,eco) WORK_HOME=$(call handoff_work,$1) NUM_CORES=4
+handoff_orfs = $(call orfs,$1,$(HANDOFF_VARIANT)) WORK_HOME=$(call handoff_work,$1) NUM_CORES=4
 kit_setting  = $(shell $(call handoff_orfs,$1) -s print-$2 | sed -n 's/^$2: //p')
 
-handoff_spef = $(CURDIR)/build/signoff/$1/parasitics/$(spef_$2_$1).spef
+handoff_spef = $(call handoff_signoff,$1)/parasitics/$(spef_$2_$1).spef
 
 # Outline, signal pin layers and supply pin layers from the specification
 HANDOFF_DIE_nlc_asap7     = 154.44 77.22
@@ -144,12 +153,12 @@ handoff_description_func  = Functional mode constraints for integration
 handoff_description_shift = Scan shift constraints for integration
 
 handoff-%:
-	rm -rf build/handoff/$* $(call handoff_work,$*)
-	mkdir -p build/handoff/$* $(call handoff_work,$*)
+	rm -rf $(call handoff_dir,$*) $(call handoff_work,$*)
+	mkdir -p $(call handoff_dir,$*) $(call handoff_work,$*)
 
 	+$(foreach corner,slow fast,$(call handoff_orfs,$*) run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_arrival.tcl \
 		RUN_LOG_NAME_STEM=arrival_$(corner) HANDOFF_CORNER=$(corner) \
-		HANDOFF_ODB=$(call eco_results_of,$*)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$*,$(corner)) \
+		HANDOFF_ODB=$(call handoff_results,$*)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$*,$(corner)) \
 		HANDOFF_SDC=$(CURDIR)/constraints/$*_func.sdc \
 		HANDOFF_ARRIVAL=$(call handoff_work,$*)/arrival_$(corner).txt \
 		HANDOFF_SLEW=$(call handoff_work,$*)/slew_$(corner).txt > /dev/null &&) true
@@ -159,28 +168,28 @@ handoff-%:
 		--sdc constraints/$*_$(mode).sdc --description "$(handoff_description_$(mode))" \
 		--arrivals $(call handoff_work,$*)/arrival_slow.txt $(call handoff_work,$*)/arrival_fast.txt \
 		$(if $(filter model,$(variant)),--model --slews $(call handoff_work,$*)/slew_slow.txt $(call handoff_work,$*)/slew_fast.txt \
-			--out $(call handoff_work,$*)/$*_$(mode)_model.sdc,--out build/handoff/$*/$*_$(mode).sdc) &&)) true
+			--out $(call handoff_work,$*)/$*_$(mode)_model.sdc,--out $(call handoff_dir,$*)/$*_$(mode).sdc) &&)) true
 
 	+$(foreach corner,slow fast,$(foreach mode,func shift,$(call handoff_orfs,$*) run \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_views.tcl RUN_LOG_NAME_STEM=views_$(mode)_$(corner) \
-		HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) HANDOFF_DIR=$(CURDIR)/build/handoff/$* \
-		HANDOFF_ODB=$(call eco_results_of,$*)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$*,$(corner)) \
+		HANDOFF_CORNER=$(corner) HANDOFF_MODE=$(mode) HANDOFF_DIR=$(CURDIR)/$(call handoff_dir,$*) \
+		HANDOFF_ODB=$(call handoff_results,$*)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$*,$(corner)) \
 		HANDOFF_SDC=$(call handoff_work,$*)/$*_$(mode)_model.sdc HANDOFF_PINS=$(call handoff_work,$*)/pins.txt \
 		HANDOFF_FREE_SCAN_EN=$(if $(HANDOFF_FREE_SCAN_EN_$*),1,0) > /dev/null &&)) true
-	$(if $(HANDOFF_ANTENNA_$*),$(PYTHON) scripts/handoff/lef_antenna.py --lef build/handoff/$*/megrez_nlc.lef \
+	$(if $(HANDOFF_ANTENNA_$*),$(PYTHON) scripts/handoff/lef_antenna.py --lef $(call handoff_dir,$*)/megrez_nlc.lef \
 		--cell-lefs $(call kit_setting,$*,SC_LEF) --pins $(call handoff_work,$*)/pins.txt)
 
-	cp $(call eco_results_of,$*)/6_final.gds build/handoff/$*/megrez_nlc.gds
-	$(foreach corner,slow fast,cp $(call handoff_spef,$*,$(corner)) build/handoff/$*/megrez_nlc_$(corner).spef &&) true
+	cp $(call handoff_results,$*)/6_final.gds $(call handoff_dir,$*)/megrez_nlc.gds
+	$(foreach corner,slow fast,cp $(call handoff_spef,$*,$(corner)) $(call handoff_dir,$*)/megrez_nlc_$(corner).spef &&) true
 	$(call handoff_readback,$*) --out $(call handoff_work,$*)/readback
 
 # Read-back of the views: abstract, netlist, and each timing model with the
 # hand-off SDC against the flat sign-off timing
-handoff_readback = $(PYTHON) scripts/handoff/readback.py --level $1 --views build/handoff/$1 \
+handoff_readback = $(PYTHON) scripts/handoff/readback.py --level $1 --views $(call handoff_dir,$1) \
 	--tech-lef $(call kit_setting,$1,TECH_LEF) \
 	--slow-libs "$(call kit_setting,$1,SLOW_LIB_FILES)" --fast-libs "$(call kit_setting,$1,FAST_LIB_FILES)" \
 	--die $(HANDOFF_DIE_$1) --signal-layers $(HANDOFF_SIGNAL_$1) --supply-layers $(HANDOFF_SUPPLY_$1) \
-	--flat build/signoff/$1/timing --flat-corners $(spef_slow_$1) $(spef_fast_$1) \
+	--flat $(call handoff_signoff,$1)/timing --flat-corners $(spef_slow_$1) $(spef_fast_$1) \
 	--arrivals $(call handoff_work,$1) $(if $(HANDOFF_ANTENNA_$1),--antenna)
 
 # The read-back on bad views: one pin moved to another edge of the LEF, and

@@ -111,3 +111,59 @@ case names are those of ``tests/cases``, and flow runs are recorded in
      - The minimum core reset covers four ring periods. The first handshake
        after a reset loads a fresh snapshot.
      - Runs ``reset_slow`` and ``handshake_slow``.
+
+2 ECO 1 findings
+================
+
+The plan of ECO 1 (specification section 13) was reviewed in the same way
+before the patch was written. The findings are listed in the following
+table. Run r17 is the ECO's run record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With c = 0 and d = -32,768 the sum is 0x18000, which the 1.0
+       overflow test passes as 0x8000. An equality test after the finished
+       sum added 0.82 ns to the IHP slow corner against +0.067 ns of slack,
+       and about 50 ps on ASAP7 against +1.6 ps.
+     - High
+     - Bits 15 to 1 keep the 1.0 logic. The test for a sum of exactly
+       -32,768 is formed from the operands in parallel with the adder and
+       sets bit 0 and the status with the overflow. The 1.0 slack of the
+       coefficient endpoints is the budget.
+     - Whole sign-off runs of ``nlc_asap7_eco1`` and ``nlc_sg13g2_eco1``,
+       setup at both slow corners, and the coefficient endpoints' slack
+       before and after in run r17. Run ``limits`` (cases ``coef_first``,
+       ``coef_exact``, ``loop_limits``) on the patched RTL.
+   * - E2
+     - Rerouting the changed nets and their neighbours cost about 5 ps on
+       ASAP7 in run r10, and the 1.0 layout closes at +1.6 ps.
+     - High
+     - After routing, the ECO is extracted by the sign-off command and
+       repaired and routed once more.
+     - Whole sign-off run of ``nlc_asap7_eco1``, setup WNS at SS (run r17).
+   * - E3
+     - Both 1.0 levels end SIGNOFF OPEN on mutants, and their pending rows
+       are keyed to the 1.0 configurations, so an ECO configuration would
+       end SIGNOFF FAIL on the same survivors.
+     - Medium
+     - Release 1.0 is declared first, not signed off. Each ECO
+       configuration has pending rows of its own with its figures.
+     - Whole sign-off runs of both ECO configurations end SIGNOFF OPEN or
+       PASS (run r17).
+   * - E4
+     - The own checks and the hand-off read the 1.0 ECO stage's database by
+       a fixed path, so they would judge release 1.0, or an ECO written to
+       the same variant would overwrite the ``[frozen]`` start.
+     - Medium
+     - The ECO writes the layout variant ``eco1``. The own checks and the
+       hand-off take the variant as a parameter.
+     - ``scripts/own_checks.sh LEVEL eco1`` and ``make handoff
+       HANDOFF_VARIANT=eco1``, each seen to fail on a bad input (run r17).

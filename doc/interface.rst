@@ -36,6 +36,27 @@ after a core reset until the first update. A disabled term's coefficient is
 zero from the update that closes the first accumulation run with the term
 disabled.
 
+Each coefficient is a two's complement value. Its range depends on the
+release, as given in the following table. Release 1.1 (ECO 1) has no code
+0x8000, because the correctors take the coefficient as a sign-magnitude
+operand.
+
+======= ================== ============ ==========================================
+Release Coefficient range  Codes        Status bit 1 (coefficient saturation) set
+======= ================== ============ ==========================================
+1.0     -32,768 to +32,767 0x8000 to    When l(k) + d(k) of an enabled term lies
+                           0x7FFF       outside -32,768 to +32,767
+1.1     -32,767 to +32,767 0x8001 to    When l(k) + d(k) of an enabled term lies
+                           0x7FFF       outside -32,767 to +32,767, a sum of
+                                        exactly -32,768 included
+======= ================== ============ ==========================================
+
+Here l(k) is the leaked coefficient and d(k) the dump of specification
+section 3.5. In release 1.1 d(k) keeps its range of -32,768 to +32,767. The
+first update after a core reset, or after a term is enabled, starts from
+c(k) = 0, so it sets status bit 1 when d(k) saturates low and not when it
+saturates high.
+
 2 Ring
 ======
 

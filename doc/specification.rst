@@ -530,3 +530,146 @@ The workload run of the testbench prints ``FIGURE frames_per_cycle``
 ``FIGURE loop_latency_cycles`` (cycles from the last frame of an accumulation
 on the input pins to its coefficients on the output pins, 8 by design and at
 most 9).
+
+13 ECO 1, symmetric coefficient saturation
+==========================================
+
+13.1 Change
+-----------
+
+The correctors of both products take each coefficient as a 16-bit
+sign-magnitude operand, which has no code for -32,768. From release 1.1 the
+coefficient stage of section 3.5 therefore forms
+
+``c'(k) = clamp(l(k) + d(k), -32,767, +32,767)`` for an enabled term.
+
+A sum of exactly -32,768 is clamped to -32,767 as well, and it sets status
+bit 1 like any other clamp. Nothing else changes. The ports and their
+order, the ring fields and L = 17K + 81, the reset values, the zero of a
+disabled term, the dump stage, the loop latency of 8 cycles and every
+timing target stay as in release 1.0. The dump keeps its full range, so
+d(k) = sat_16(acc(k) >>> step) still takes -32,768. The coefficient range
+of each release is given in the following table.
+
+======= ================== ===================================================
+Release Coefficient range  Status bit 1 set by
+======= ================== ===================================================
+1.0     -32,768 to +32,767 a sum outside -32,768 to +32,767
+1.1     -32,767 to +32,767 a sum outside -32,767 to +32,767
+======= ================== ===================================================
+
+Because d keeps -32,768, the first update after a reset or after a term is
+enabled (c = 0, so l = 0) sets status bit 1 when d saturates low and not
+when it saturates high. d = -32,768 gives c' = -32,767 with the status set,
+while d = +32,767 gives c' = +32,767 without it.
+
+13.2 Implementation
+-------------------
+
+The codes of -32,768 and -32,767 differ only in bit 0, so bits 15 to 1 keep
+the clamp of release 1.0, which gives 0x8000 on a negative overflow. Bit 0
+is set by the overflow, by a sum of exactly -32,768, or by the sum's own bit
+0. The status register takes the same two tests of every enabled term.
+
+The test for a sum of exactly -32,768 is formed from the two registered
+operands l and d in parallel with the adder. When the 17-bit sum of A and B
+equals a constant M, each bit fixes the carry into the next one, so the sum
+equals M exactly when every bit i satisfies
+``a(i) ^ b(i) ^ m(i) = c(i)``, with c(0) = 0 and
+``c(i+1) = a(i) b(i) | (a(i) | b(i)) ~m(i)``. Each bit then needs a few gates
+on its own operand bits and the bit below, and one 17-input AND joins them,
+so the test waits for no carry. A test placed after the finished sum would
+add about 0.8 ns at the IHP slow corner and about 50 ps on ASAP7, in series
+with the adder.
+
+The setup slack of the coefficient endpoints in release 1.0 (run r16, with
+sign-off extraction at the slow corner) is the change's timing budget. It is
+given in the following table.
+
+=========== =============== ================== ================ =================
+Level       Bit 0 registers Status register    Every coefficient Block WNS
+                                               endpoint
+=========== =============== ================== ================ =================
+nlc_asap7   +13.1 ps        +59.1 ps           +11.2 ps         +1.63 ps
+nlc_sg13g2  +0.472 ns       +1.081 ns          +0.223 ns        +0.0668 ns
+=========== =============== ================== ================ =================
+
+13.3 Layout change
+------------------
+
+The ECO is made on the final database of release 1.0 of each level and is
+written to a layout variant of its own, so that release 1.0 stays buildable
+and remains the start of the comparison. A patch tool proves which of the
+named registers (coefficient bit 0 of each term and the status register)
+have a new next-state function in the patched RTL's synthesis, copies their
+new fan-in into the database, and reuses every routed net that it proves
+equal to a node of that fan-in. The gates that then drive nothing are
+removed. The new cells are placed beside the registers they feed in band A
+and legalized with every other cell held, repaired and routed. The sign-off
+command then extracts that layout, and the ECO script of release 1.0
+repairs and routes it once more with those parasitics, because rerouting the
+changed nets has cost about 5 ps on ASAP7 before.
+
+The comparison with the 1.0 database keeps the items of the following
+table.
+
+============ ==================================================================
+Kept         Reason
+============ ==================================================================
+ports        The chip's netlist and the corrector connect to the 1.0 ports
+pins         The chip's floorplan and routing use the 1.0 abstract
+pin_order    The pin order follows the data path, which the chip wires to
+outline      The chip's floorplan reserves the 1.0 outline
+clock_tree   The port-register skew and the timing models' clock latency
+             rest on the 1.0 tree, and no register is added
+============ ==================================================================
+
+The coefficient registers keep their names and their scripted sites, which
+the slice-site check of the ECO variant judges.
+
+13.4 Goals
+----------
+
+The test of one term compares 17 sum bits. Each compare takes about three
+cells (the operand bits' exclusive OR, the carry term of the bit below and
+the compare itself), and a 17-input AND takes about six, so a term needs
+about 57 cells, and bit 0 and the status one more each. With K terms the
+logic comes to about 59K cells, 413 on ASAP7 and 236 on IHP, before any of
+it is shared with the 1.0 adder. Repair of the changed paths can take as
+many again, so the goal is ``cells_added`` at most 118K: 826 on ASAP7 and
+472 on IHP.
+
+Each new cell drives one new net, and each of the 32 operand bits of a term
+gains a load, so that about 59K + 32K = 91K nets are routed again, plus
+those of cells that repair moves or resizes. With the same allowance for
+repair the goal is ``nets_rerouted`` at most 182K: 1,274 on ASAP7 and 728
+on IHP.
+
+13.5 Verification
+-----------------
+
+The patch adds three cases to the case generator, and all three join the
+``limits`` run of the testbench, so the bench keeps its twelve runs. Each
+case checks the coefficients on the pins and every readback over the ring,
+whose snapshot holds status bits 0 and 1, against the patched model. In the
+second play of the run every update that stands for a whole pass of the
+ring must also have been read back. The new cases are given in the following table.
+
+============ ====== ==========================================================
+Case         Loop   Content
+============ ====== ==========================================================
+coef_first   open   First updates from c = 0 with d = +32,767 (no status) and
+                    d = -32,768 (clamped to -32,767, status set), after a
+                    reset, after an enable and after a core reset
+coef_exact   open   Sums that land on +32,767 and -32,767, one above +32,767,
+                    and sums of exactly -32,768 without and with a leak
+loop_limits  closed One term driven by the loop to -32,767, +32,767 and
+                    -32,767, and held at each limit
+============ ====== ==========================================================
+
+The existing cases ``saturation`` and ``saturation_off`` reach -32,768 as
+well, so their expected outputs change with the patch. ``make
+eco1-cases-on-1.0`` builds the patched bench on the 1.0 RTL. Every case
+whose files the patch changes must fail there on a mismatch at the pins or
+in a readback, and every other case must pass. Given the patched RTL in
+place of the 1.0 RTL (``ECO1_BENCH_RTL``), the same target fails.
