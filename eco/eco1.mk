@@ -72,37 +72,59 @@ $(addsuffix -eco1-patch,$(LEVELS)): %-eco1-patch: %-eco1-synth
 # Layout
 # ==============================================================================
 
-# Setup margin of the patch round. The 1.0 layout meets setup with the
-# sign-off parasitics, so the round repairs only what the patch broke.
-ECO1_MARGIN_nlc_asap7  = 0
-ECO1_MARGIN_nlc_sg13g2 = 0
+# Setup margins in the SDC's unit. The patch round repairs only what the
+# patch broke, since every other net carries its sign-off parasitics. The
+# second round keeps the margin of the 1.0 ECO for the reroute that follows.
+ECO1_MARGIN_nlc_asap7        = 0
+ECO1_MARGIN_nlc_sg13g2       = 0
+ECO1_FINAL_MARGIN_nlc_asap7  = $(ECO_MARGIN_nlc_asap7)
+ECO1_FINAL_MARGIN_nlc_sg13g2 = $(ECO_MARGIN_nlc_sg13g2)
+
+# One round of eco/eco1.tcl: level, variant, start, patch, parasitics, margin
+# and the nets of an earlier round that repair may change
+eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+	ECO1_SCRIPTS=$(CURDIR)/eco ECO_ODB=$3 ECO_OUT=$(call eco1_results_of,$1,$2)/6_1_fill.odb ECO_PATCH=$4 \
+	ECO_COEFFICIENT_PINS="$(ECO1_COEFFICIENT_PINS)" \
+	ECO_SPEF_SLOW=$5/$(spef_slow_$1).spef ECO_SPEF_FAST=$5/$(spef_fast_$1).spef \
+	ECO_SETUP_MARGIN=$6 ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$1)" ECO_REPAIR_NETS=$7
 
 # Round 1: the patch is placed beside the registers it feeds, repaired and
 # routed on the 1.0 final database (variant eco1_patch). Round 2: the
-# sign-off command extracts that layout, and the 1.0 ECO script repairs and
+# sign-off command extracts that layout, and the same script repairs and
 # routes it once more with those parasitics (variant eco1).
 .PHONY: $(addsuffix -eco1,$(LEVELS))
 $(addsuffix -eco1,$(LEVELS)): %-eco1: %-eco1-patch
 	mkdir -p $(call eco1_results_of,$*,eco1_patch) $(call eco1_results_of,$*,eco1)
-	+$(call orfs,$*,eco1_patch) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
-		ECO_ODB=$(call eco_results_of,$*)/6_final.odb \
-		ECO_OUT=$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb \
-		ECO_PATCH=$(call eco1_patch_of,$*) \
-		ECO_COEFFICIENT_PINS="$(ECO1_COEFFICIENT_PINS)" \
-		ECO_SPEF_SLOW=$(CURDIR)/build/signoff/$*/parasitics/$(spef_slow_$*).spef \
-		ECO_SPEF_FAST=$(CURDIR)/build/signoff/$*/parasitics/$(spef_fast_$*).spef \
-		ECO_SETUP_MARGIN=$(ECO1_MARGIN_$*)
+	+$(call eco1_round,$*,eco1_patch,$(call eco_results_of,$*)/6_final.odb,$(call eco1_patch_of,$*),$\
+		$(CURDIR)/build/signoff/$*/parasitics,$(ECO1_MARGIN_$*))
 	$(SIGNOFF) run signoff/$*_eco1.toml --only parasitics -D variant=eco1_patch -D stage=6_1_fill \
 		-j $(SIGNOFF_JOBS) --out build/signoff-pre/$*_eco1
-	+$(call orfs,$*,eco1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_ODB=$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb \
-		ECO_OUT=$(call eco1_results_of,$*,eco1)/6_1_fill.odb \
-		ECO_SPEF_SLOW=$(CURDIR)/build/signoff-pre/$*_eco1/parasitics/$(spef_slow_$*).spef \
-		ECO_SPEF_FAST=$(CURDIR)/build/signoff-pre/$*_eco1/parasitics/$(spef_fast_$*).spef \
-		ECO_SETUP_MARGIN=$(ECO_MARGIN_$*) \
-		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$*)"
+	+$(call eco1_round,$*,eco1,$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb,,$\
+		$(CURDIR)/build/signoff-pre/$*_eco1/parasitics,$(ECO1_FINAL_MARGIN_$*),$\
+		$(call eco1_results_of,$*,eco1_patch)/eco1_touched_nets.txt)
 	cp $(call results_of,$*)/6_1_fill.sdc $(call eco1_results_of,$*,eco1)/6_1_fill.sdc
 	+$(call orfs,$*,eco1) do-6_report do-gds
+
+# ==============================================================================
+# Coefficient endpoints
+# ==============================================================================
+
+# Worst setup and hold slack into the coefficient registers, in func mode with
+# the sign-off parasitics, of the 1.0 layout and of the ECO's
+eco1_slack_odb_1.0  = $(call eco_results_of,$1)/6_final.odb
+eco1_slack_odb_1.1  = $(call eco1_results_of,$1,eco1)/6_final.odb
+eco1_slack_spef_1.0 = $(CURDIR)/build/signoff/$1/parasitics/$(spef_$2_$1).spef
+eco1_slack_spef_1.1 = $(CURDIR)/build/signoff/$1_eco1/parasitics/$(spef_$2_$1).spef
+
+.PHONY: $(addsuffix -eco1-slack,$(LEVELS))
+$(addsuffix -eco1-slack,$(LEVELS)): %-eco1-slack:
+	rm -f $(ECO1_DIR)/$*/coefficient_slack.txt
+	+$(foreach release,1.0 1.1,echo "release $(release)" >> $(ECO1_DIR)/$*/coefficient_slack.txt && \
+		$(foreach corner,slow fast,$(call orfs,$*,eco1) run RUN_SCRIPT=$(CURDIR)/eco/coefficient_slack.tcl \
+		RUN_LOG_NAME_STEM=slack_$(release)_$(corner) SLACK_CORNER=$(corner) \
+		SLACK_ODB=$(call eco1_slack_odb_$(release),$*) SLACK_SPEF=$(call eco1_slack_spef_$(release),$*,$(corner)) \
+		SLACK_SDC=$(CURDIR)/constraints/$*_func.sdc SLACK_OUT=$(ECO1_DIR)/$*/coefficient_slack.txt > /dev/null &&)) true
+	cat $(ECO1_DIR)/$*/coefficient_slack.txt
 
 # ==============================================================================
 # Sign-off
@@ -115,5 +137,6 @@ $(addsuffix -eco1-signoff,$(LEVELS)): %-eco1-signoff: %-eco1
 	mkdir -p build/checks/$*-eco1
 	$(SIGNOFF) run signoff/$*_eco1.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$*_eco1 2>&1 | \
 		tee build/checks/$*-eco1/signoff.log; \
+	$(MAKE) --no-print-directory $*-eco1-slack; slack=$$?; \
 	OWN_RTL_DIR=$(ECO1_SRC)/rtl bash scripts/own_checks.sh $* eco1; own=$$?; \
-	grep -q "^SIGNOFF PASS" build/checks/$*-eco1/signoff.log && [ $$own -eq 0 ]
+	grep -q "^SIGNOFF PASS" build/checks/$*-eco1/signoff.log && [ $$own -eq 0 ] && [ $$slack -eq 0 ]

@@ -7,6 +7,9 @@
 # Usage: scripts/faults/run.sh LEVEL
 # Each check of the project is run on a bad input made from the level's
 # globally placed database or from the RTL, and must fail on every fault.
+# FAULT_SOURCE_ODB, FAULT_RTL_DIR and FAULT_DIR take another variant's final
+# database, its RTL and an output folder. On a final database the
+# utilization is not judged, so that fault is not expected there.
 
 set -uo pipefail
 
@@ -14,7 +17,7 @@ level=${1:?level, nlc_asap7 or nlc_sg13g2}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/scripts/faults
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
-out=$root/build/faults/$level
+out=${FAULT_DIR:-$root/build/faults/$level}
 missed=0
 
 case $level in
@@ -23,6 +26,14 @@ case $level in
   *) echo "unknown level $level" >&2; exit 2 ;;
 esac
 results=$root/build/$level/results/$platform/$level/${FLOW_VARIANT:-base}
+sites=$root/build/$level/results/$platform/$level/base/slice_sites.txt
+source_odb=${FAULT_SOURCE_ODB:-$results/3_3_place_gp.odb}
+rtl_dir=${FAULT_RTL_DIR:-$root/rtl}
+stage=placed
+if [ -n "${FAULT_SOURCE_ODB:-}" ]; then
+  stage=final
+  items=${items#utilization }
+fi
 terms=$(sed -n 's/.*"NLC_TERMS": *\([0-9]*\).*/\1/p' "$root/designs/$level.json")
 
 rm -rf "$out"
@@ -49,9 +60,9 @@ expect_failure() {
 # Bad database
 # ==============================================================================
 
-[ -f "$results/3_3_place_gp.odb" ] || { echo "FAULTS FAIL $level: no placed database"; exit 1; }
+[ -f "$source_odb" ] || { echo "FAULTS FAIL $level: no database $source_odb"; exit 1; }
 
-FAULT_ODB=$results/3_3_place_gp.odb FAULT_SITES=$results/slice_sites.txt FAULT_OUT=$out/bad.odb \
+FAULT_ODB=$source_odb FAULT_SITES=$sites FAULT_OUT=$out/bad.odb \
   make --no-print-directory -f "$flow_home/Makefile" \
     DESIGN_CONFIG="$root/flow/$kit/config.mk" WORK_HOME="$out/work" NUM_CORES=4 \
     OPENROAD_EXE="$(command -v openroad)" \
@@ -63,7 +74,7 @@ grep "^fault:" "$out/bad_database.log"
 # Checks
 # ==============================================================================
 
-CHECK_ODB=$out/bad.odb CHECK_SITES=$results/slice_sites.txt \
+CHECK_ODB=$out/bad.odb CHECK_SITES=$sites CHECK_STAGE=$stage \
   bash "$root/scripts/check_floorplan.sh" "$level" > "$out/floorplan.log" 2>&1
 status=$?
 expected=()
@@ -77,9 +88,9 @@ expect_failure scan_shift $? "$out/scan_shift.log" "SCAN SHIFT FAIL"
 
 # A core register left without its reset
 rm -rf "$out/rtl"
-cp -r "$root/rtl" "$out/rtl"
+cp -r "$rtl_dir" "$out/rtl"
 sed -i "/^      strobe_q    <= 1'b0;$/d" "$out/rtl/nlc_frame_ctrl.sv"
-if cmp -s "$root/rtl/nlc_frame_ctrl.sv" "$out/rtl/nlc_frame_ctrl.sv"; then
+if cmp -s "$rtl_dir/nlc_frame_ctrl.sv" "$out/rtl/nlc_frame_ctrl.sv"; then
   echo "FAULTS FAIL $level: the reset fault could not be applied"
   exit 1
 fi
