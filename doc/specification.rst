@@ -604,11 +604,21 @@ named registers (coefficient bit 0 of each term and the status register)
 have a new next-state function in the patched RTL's synthesis, copies their
 new fan-in into the database, and reuses every routed net that it proves
 equal to a node of that fan-in. The gates that then drive nothing are
-removed. The new cells are placed beside the registers they feed in band A
-and legalized with every other cell held, repaired and routed. The sign-off
-command then extracts that layout, and the ECO script of release 1.0
-repairs and routes it once more with those parasitics, because rerouting the
-changed nets has cost about 5 ps on ASAP7 before.
+removed.
+
+A new cell that drives a register is placed beside it in band A, and every
+other new cell at the centre of the cells that drive it, so that the long
+wire of each cone is a new net that repair can buffer. Only new and resized
+cells are legalized. The nets that the ECO changed lose their wires and are
+routed globally afresh, because the routes that global routing takes over
+from the 1.0 database miss pins on some nets and repair stops on them. These
+nets are estimated from global routing, every other net keeps its sign-off
+parasitics and is held for the repair, and timing is repaired by sizing and
+buffering. The changed nets are then routed in detail. The sign-off command
+extracts that layout, and the same script repairs and routes the nets of
+the ECO once more with those parasitics, because rerouting the changed nets
+has cost about 5 ps on ASAP7 before. The two rounds are variants
+``eco1_patch`` and ``eco1``.
 
 The comparison with the 1.0 database keeps the items of the following
 table.
