@@ -23,7 +23,7 @@ all: ci
 # The test command of the README. The benches and the two levels' placement
 # checks run side by side; each level's checks run in turn on its database.
 ci: model-test four-state formal
-	$(MAKE) -j4 ci-parallel
+	$(MAKE) -j6 ci-parallel
 
 # Miter proofs of the correlator saturation survivors, and a control mutant
 # that legal sums reach, which must fail
@@ -31,7 +31,8 @@ formal:
 	MODES=prove MUTANTS="addend_neg first_inv first_zero bit21 carry_one const8" bash tests/formal/mutants/run.sh
 	MODES=control MUTANTS=const12 EXPECT=FAIL bash tests/formal/mutants/run.sh
 
-ci-parallel: $(addprefix bench-,$(LEVELS)) $(addprefix place-checks-,$(LEVELS))
+ci-parallel: $(addprefix bench-,$(LEVELS)) $(addprefix place-checks-,$(LEVELS)) \
+	$(addprefix bench-eco1-,$(LEVELS)) eco1-cases-on-1.0
 
 place-checks-%:
 	$(MAKE) $*-check-place

@@ -140,3 +140,17 @@ $(addsuffix -eco1-signoff,$(LEVELS)): %-eco1-signoff: %-eco1
 	$(MAKE) --no-print-directory $*-eco1-slack; slack=$$?; \
 	OWN_RTL_DIR=$(ECO1_SRC)/rtl bash scripts/own_checks.sh $* eco1; own=$$?; \
 	grep -q "^SIGNOFF PASS" build/checks/$*-eco1/signoff.log && [ $$own -eq 0 ] && [ $$slack -eq 0 ]
+
+# ==============================================================================
+# Picture
+# ==============================================================================
+
+# Patch cells, coefficient registers and the nets of both rounds, in the area
+# that the patch cells span (runs/)
+.PHONY: $(addsuffix -eco1-picture,$(LEVELS))
+$(addsuffix -eco1-picture,$(LEVELS)): %-eco1-picture:
+	cat $(call eco1_results_of,$*,eco1_patch)/eco1_touched_nets.txt $(call eco1_results_of,$*,eco1)/eco1_touched_nets.txt \
+		> $(ECO1_DIR)/$*/picture_nets.txt
+	PICTURE_ODB=$(call eco1_results_of,$*,eco1)/6_final.odb PICTURE_NETS=$(ECO1_DIR)/$*/picture_nets.txt \
+		PICTURE_OUT=runs/r17_$*_eco1.png PICTURE_WIDTH=900 \
+		xvfb-run -a openroad -no_splash -gui eco/eco1_picture.tcl

@@ -55,3 +55,9 @@ $(addprefix eco1-cases-on-1.0-,$(LEVELS)): eco1-cases-on-1.0-%: eco1-src
 		[ $$got = $$expected ] || failed=1; \
 	done; \
 	[ $$failed = 0 ]
+
+# Bench, coverage and mutants of the patched RTL, through the sign-off
+# command with the ECO's configuration
+.PHONY: $(addprefix bench-eco1-,$(LEVELS))
+$(addprefix bench-eco1-,$(LEVELS)): bench-eco1-%: eco1-src
+	$(SIGNOFF) run signoff/$*_eco1.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff-ci/$*_eco1
