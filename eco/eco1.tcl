@@ -326,9 +326,12 @@ legalize_changed
 # included (ECO_REPAIR_NETS). They lose their wires and are routed globally
 # afresh, because the routes that global routing takes over from wires or
 # stored guides of the routed 1.0 layout miss pins of some nets (EST-0026),
-# and repair stopped on them (RSZ-0074). They are estimated from those
-# routes, and every other net keeps its sign-off parasitics.
-set open_nets [changed_nets]
+# and repair stopped on them (RSZ-0074). Nets whose pins changed in this
+# round are estimated from those routes, and every other net keeps its
+# sign-off parasitics. The estimate read 0.6 ns better than the extraction
+# of the routed patch on IHP, so the second round works from extracted nets.
+set patched_nets [changed_nets]
+set open_nets $patched_nets
 if {[env_var_exists_and_non_empty ECO_REPAIR_NETS]} {
   set handle [open $::env(ECO_REPAIR_NETS)]
   foreach name [split [string trim [read $handle]] "\n"] {
@@ -355,7 +358,7 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 log_cmd global_route
 log_cmd estimate_parasitics -global_routing
-read_corner_spefs [dict keys $open_nets]
+read_corner_spefs [dict keys $patched_nets]
 report_state "patched"
 
 # Every other net is marked dont_touch for the repair, and the marks are
