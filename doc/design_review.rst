@@ -141,7 +141,7 @@ table. Run r17 is the ECO's run record in ``runs/``.
      - Whole sign-off runs of ``nlc_asap7_eco1`` and ``nlc_sg13g2_eco1``,
        setup at both slow corners, and the coefficient endpoints' slack
        before and after in run r17. Run ``limits`` (cases ``coef_first``,
-       ``coef_exact``, ``loop_limits``) on the patched RTL.
+       ``coef_exact``, ``coef_third``, ``loop_limits``) on the patched RTL.
    * - E2
      - Rerouting the changed nets and their neighbours cost about 5 ps on
        ASAP7 in run r10, and the 1.0 layout closes at +1.6 ps.

@@ -648,7 +648,7 @@ on IHP.
 13.5 Verification
 -----------------
 
-The patch adds three cases to the case generator, and all three join the
+The patch adds four cases to the case generator, and all four join the
 ``limits`` run of the testbench, so the bench keeps its twelve runs. Each
 case checks the coefficients on the pins and every readback over the ring,
 whose snapshot holds status bits 0 and 1, against the patched model. In the
@@ -661,11 +661,22 @@ Case         Loop   Content
 coef_first   open   First updates from c = 0 with d = +32,767 (no status) and
                     d = -32,768 (clamped to -32,767, status set), after a
                     reset, after an enable and after a core reset
-coef_exact   open   Sums that land on +32,767 and -32,767, one above +32,767,
-                    and sums of exactly -32,768 without and with a leak
+coef_exact   open   Second-order terms alone. Sums that land on +32,767 and
+                    -32,767, one above +32,767, and sums of exactly -32,768
+                    without and with a leak
+coef_third   open   Third-order terms alone. Sums of exactly -32,768 from five
+                    operand pairs with a negative l, which set every bit of l
+                    and d below bit 15 both ways, and sums of 0 and -32,766
+                    that leave status bit 1 clear
 loop_limits  closed One term driven by the loop to -32,767, +32,767 and
                     -32,767, and held at each limit
 ============ ====== ==========================================================
+
+Status bit 1 is shared by every enabled term, so ``coef_exact`` and
+``coef_third`` each enable the terms of one order alone, which then take the
+same sum at every update. With taps of -16 the dump of a third-order term is
+minus the corrected level and never reaches -32,768, so there a sum of
+exactly -32,768 needs a negative l.
 
 The existing cases ``saturation`` and ``saturation_off`` reach -32,768 as
 well, so their expected outputs change with the patch. ``make

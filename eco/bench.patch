@@ -1,6 +1,6 @@
 ECO 1, symmetric coefficient saturation: testbench. The new cases coef_first,
-coef_exact and loop_limits join the limits run, the case folder can be set
-with NLC_CASES, and +case=NAME plays one case of a run.
+coef_exact, coef_third and loop_limits join the limits run, the case folder
+can be set with NLC_CASES, and +case=NAME plays one case of a run.
 The readback cover check runs in the stream, limits and terms runs.
 
 --- a/tb/megrez_nlc_tb.sv
@@ -152,7 +152,7 @@ The readback cover check runs in the stream, limits and terms runs.
 -      "limits": run_cases('{"saturation", "saturation_off", "m8_m14", "full_scale"}, 1.53);
 +      "config": run_cases('{"cfg_boundary", "cfg_twice"}, 1.29, 1'b0);
 +      "limits": run_cases('{"saturation", "saturation_off", "m8_m14", "full_scale", "coef_first", "coef_exact",
-+                            "loop_limits"}, 1.53);
++                            "coef_third", "loop_limits"}, 1.53);
        "terms":  run_cases('{"terms_alone", "enable_late", "quiet"}, 1.71);
        "reset_mid": begin
          run_case("reset_mid");
@@ -170,7 +170,7 @@ The readback cover check runs in the stream, limits and terms runs.
  ``m_coef_tvalid`` and ``m_coef_tdata`` at the falling edge in the middle of
  each cycle. In a closed-loop case the corrected stream is formed by the
  bench's own reference corrector from the coefficients on the pins, and every
-@@ -59,9 +60,11 @@
+@@ -59,9 +60,12 @@
                                            at two boundaries in a row
  limits         saturation,                Power and coefficient saturation,
                 saturation_off, m8_m14,    saturation of disabled terms kept out
@@ -178,14 +178,15 @@ The readback cover check runs in the stream, limits and terms runs.
 -                                          +-2^30 over two full-scale m = 14
 -                                          accumulations
 +               full_scale, coef_first,    of the status, m = 8 and 14, sums of
-+               coef_exact, loop_limits    +-2^30 over two full-scale m = 14
-+                                          accumulations, coefficients clamped
++               coef_exact, coef_third,    +-2^30 over two full-scale m = 14
++               loop_limits                accumulations, coefficients clamped
 +                                          to +-32767 and sums of exactly -32768
-+                                          in open and closed loop
++                                          on second- and third-order terms, in
++                                          open and closed loop
  terms          terms_alone, enable_late,  Each term alone, a term enabled after
                 quiet                      reset and one in mid-run, filtered terms
                                            of exactly zero under a biased error
-@@ -86,7 +89,15 @@
+@@ -86,7 +90,15 @@
  first at the nominal ring period and then at 1.37, 1.13, 1.29, 1.53 and 1.71
  ``clk`` periods. A readback takes L ring cycles, several updates at the
  nominal ASAP7 ring clock, so the second play is where nearly every snapshot
@@ -202,7 +203,7 @@ The readback cover check runs in the stream, limits and terms runs.
  
  The reset sweeps replay the workload case from its own reset rise after each
  reset of minimum length, because nothing from before the reset may show in
-@@ -105,10 +116,13 @@
+@@ -105,10 +117,13 @@
  ==================== ========= ================================================
  NLC_TERMS            define    K, also read by the design
  NLC_RING_PERIOD_NS   define    Nominal ``ring_clk`` period in ns

@@ -1,10 +1,11 @@
 ECO 1, symmetric coefficient saturation: new testbench cases coef_first,
-coef_exact and loop_limits in the case generator and the case list.
+coef_exact, coef_third and loop_limits in the case generator and the case
+list.
 Applied with patch -p1 after eco/model.patch (eco/eco1.mk).
 
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -416,6 +416,254 @@
+@@ -416,6 +416,305 @@
      return case
  
  
@@ -125,6 +126,31 @@ Applied with patch -p1 after eco/model.patch (eco/eco1.mk).
 +    return longest
 +
 +
++def plan_sums(case, plan, sign):
++    """Corrected levels that give each (update, sum) of `plan` on every
++    enabled term, where the dump is `sign` times the level. The case ends one
++    update after the plan."""
++    levels = [(1, 0)]
++    for update, total in plan:
++        set_levels(case, levels)
++        stages = stage_updates(case)
++        level = sign * (total - stages[update - 1][0][0].leaked)
++        if not -32768 <= level <= 32767:
++            raise SystemExit(f"{case.name}: update {update} needs level "
++                             f"{level}")
++        levels.append((update, level))
++    set_levels(case, levels)
++    case.trim(plan[-1][0] + 1)
++
++    stages = stage_updates(case)
++    for update, total in plan:
++        rows = stages[update - 1][0]
++        if any(row.total != total for row in rows):
++            raise SystemExit(f"{case.name}: update {update} sums to "
++                             f"{[row.total for row in rows]}, not {total}")
++    return stages
++
++
 +# The ring keeps the defaults up to the first update, so that no write is
 +# held in the ring while the first updates of a case can be read back.
 +def case_coef_first(terms, timing):
@@ -188,25 +214,7 @@ Applied with patch -p1 after eco/model.patch (eco/eco1.mk).
 +    plan = list(EXACT_SUMS) + [-32767] * (leak - 1 - len(EXACT_SUMS))
 +    plan = list(enumerate(plan + list(EXACT_LEAK_SUMS), 4))
 +
-+    # The dump is the level, so each level is the planned sum less the
-+    # leaked coefficient of the update before
-+    levels = [(1, 0)]
-+    for update, total in plan:
-+        set_levels(case, levels)
-+        stages = stage_updates(case)
-+        levels.append((update, total - stages[update - 1][0][0].leaked))
-+        if not -32768 <= levels[-1][1] <= 32767:
-+            raise SystemExit(f"coef_exact: update {update} needs level "
-+                             f"{levels[-1][1]}")
-+    set_levels(case, levels)
-+    case.trim(plan[-1][0] + 1)
-+
-+    stages = stage_updates(case)
-+    for update, total in plan:
-+        rows = stages[update - 1][0]
-+        if any(row.total != total for row in rows):
-+            raise SystemExit(f"coef_exact: update {update} sums to "
-+                             f"{[row.total for row in rows]}, not {total}")
++    stages = plan_sums(case, plan, 1)
 +    checks = {
 +        "lands on +32767": lambda row: row.total == 32767,
 +        "lands on -32767": lambda row: row.total == -32767,
@@ -219,6 +227,50 @@ Applied with patch -p1 after eco/model.patch (eco/eco1.mk).
 +    found = {what: find_updates(case, stages, what, test)
 +             for what, test in checks.items()}
 +    print("coef_exact     " + ", ".join(
++        f"{what} at {[j + 1 for j in where]}" for what, where in found.items()))
++    return case
++
++
++# Third-order terms alone, whose dump with taps of -16 is minus the level,
++# so that it never reaches -32768 and a sum of exactly -32768 needs a
++# negative l. Each such sum follows an update that sets up its l, and the
++# operand pairs differ so that every bit of l and d below bit 15 is 0 in one
++# of them and 1 in another. A sum of zero from a negative l and one of
++# -32766 must leave status bit 1 clear.
++THIRD_SUMS = (-32767, -32768, 0, -1, -32768, -21846, -32768, -10923, -32768,
++              -32766, -32768)
++
++
++def case_coef_third(terms, timing):
++    case = Case("coef_third", terms, timing, 7500, 31, False,
++                "third-order sums of exactly -32768 from different operand "
++                "bits, a sum of zero and near misses")
++    full_scale_raw(case)
++    case.write(0, limit_config(terms, HALF_TAPS, order_terms(terms, False)))
++    set_levels(case, [(1, 0)])
++    first = next(j for j, (rows, _) in enumerate(stage_updates(case))
++                 if rows) + 1
++    stages = plan_sums(case, list(enumerate(THIRD_SUMS, first)), -1)
++
++    checks = {
++        "lands on -32767": lambda row: row.total == -32767,
++        "-32768": lambda row: row.total == -32768,
++        "zero from a negative l": lambda row: row.total == 0
++        and row.leaked < 0,
++        "one above -32767": lambda row: row.total == -32766,
++    }
++    found = {what: find_updates(case, stages, what, test)
++             for what, test in checks.items()}
++
++    # Operand bits at the sums of exactly -32768
++    rows = [row for j in found["-32768"] for row in stages[j][0]]
++    for name, operand in (("l", "leaked"), ("d", "dump")):
++        for bit in range(15):
++            values = {getattr(row, operand) >> bit & 1 for row in rows}
++            if values != {0, 1}:
++                raise SystemExit(f"coef_third: bit {bit} of {name} is "
++                                 f"always {values.pop()} at a sum of -32768")
++    print("coef_third     " + ", ".join(
 +        f"{what} at {[j + 1 for j in where]}" for what, where in found.items()))
 +    return case
 +
@@ -259,17 +311,18 @@ Applied with patch -p1 after eco/model.patch (eco/eco1.mk).
  def case_terms_alone(terms, timing):
      cycles = 3000 + (terms - 1) * (timing.spacing["write"] + 300)
      case = Case("terms_alone", terms, timing, cycles, 20, True,
-@@ -592,6 +840,7 @@
+@@ -592,6 +891,8 @@
  CASES = (case_workload, case_gaps, case_valids, case_cfg_mid,
           case_cfg_boundary, case_cfg_twice, case_cfg_same, case_m8_m14,
           case_saturation, case_saturation_off, case_full_scale,
-+         case_coef_first, case_coef_exact, case_loop_limits,
++         case_coef_first, case_coef_exact, case_coef_third,
++         case_loop_limits,
           case_terms_alone,
           case_enable_late, case_quiet, case_reset_mid)
  SLOW_CASES = (case_reset_slow,)
 --- a/tests/cases/FORMAT.rst
 +++ b/tests/cases/FORMAT.rst
-@@ -326,6 +326,21 @@
+@@ -326,6 +326,27 @@
                         reversed. At update 5 the idle correlators of the two
                         terms still hold sums that would overflow their
                         coefficients, and status bit 1 must stay clear
@@ -284,6 +337,12 @@ Applied with patch -p1 after eco/model.patch (eco/eco1.mk).
 +                       dump equals the corrected level. Sums that land on +32767
 +                       and on -32767, one above +32767, and sums of exactly
 +                       -32768, first without a leak and then with leak 1
++coef_third     open    Third-order terms alone with taps of -16, so that each
++                       dump is minus the corrected level. Five sums of exactly
++                       -32768, each from a negative l, whose operands set every
++                       bit of l and d below bit 15 both ways, with a landing on
++                       -32767, a sum of zero and a sum of -32766 that must
++                       leave status bit 1 clear
 +loop_limits    closed  Term 0 alone on a constant raw level of -2048, then 2032,
 +                       then -2048, at step 10 and m = 9. The loop drives the
 +                       coefficient past each limit and holds it at -32767,

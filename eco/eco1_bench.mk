@@ -14,9 +14,10 @@ ECO1_BENCH_JOBS ?= 4
 # Run and case of every play. A run of a single case ignores +case.
 ECO1_PLAYS = workload:workload ring:cfg_mid ring:cfg_same stream:gaps stream:valids \
 	config:cfg_boundary config:cfg_twice limits:saturation limits:saturation_off \
-	limits:m8_m14 limits:full_scale limits:coef_first limits:coef_exact limits:loop_limits \
-	terms:terms_alone terms:enable_late terms:quiet reset_mid:reset_mid reset_slow:reset_slow \
-	reset_min:workload handshake:workload handshake_slow:workload handshake_ring:workload
+	limits:m8_m14 limits:full_scale limits:coef_first limits:coef_exact limits:coef_third \
+	limits:loop_limits terms:terms_alone terms:enable_late terms:quiet reset_mid:reset_mid \
+	reset_slow:reset_slow reset_min:workload handshake:workload handshake_slow:workload \
+	handshake_ring:workload
 
 design_files_of  = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$1.json"))["files"]))')
 eco1_bench_files = $(addprefix $(ECO1_BENCH_RTL)/,$(notdir $(call design_files_of,$1))) $(ECO1_SRC)/tb/megrez_nlc_tb.sv
