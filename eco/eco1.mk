@@ -154,3 +154,4 @@ $(addsuffix -eco1-picture,$(LEVELS)): %-eco1-picture:
 	PICTURE_ODB=$(call eco1_results_of,$*,eco1)/6_final.odb PICTURE_NETS=$(ECO1_DIR)/$*/picture_nets.txt \
 		PICTURE_OUT=runs/r17_$*_eco1.png PICTURE_WIDTH=900 \
 		xvfb-run -a openroad -no_splash -gui eco/eco1_picture.tcl
+	convert runs/r17_$*_eco1.png -colors 64 -strip runs/r17_$*_eco1.png
