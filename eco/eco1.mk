@@ -91,19 +91,43 @@ eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NA
 # Round 1: the patch is placed beside the registers it feeds, repaired and
 # routed on the 1.0 final database (variant eco1_patch). Round 2: the
 # sign-off command extracts that layout, and the same script repairs and
-# routes it once more with those parasitics (variant eco1).
+# routes it once more with those parasitics (variant eco1). On ASAP7 that
+# reroute still cost setup (-10 ps in r17), so round 2 writes eco1_route,
+# which is extracted again and closed by threshold swaps that keep every
+# wire (variant eco1).
+ECO1_VT_nlc_asap7 = 1
+
+eco1_round2_of = $(if $(ECO1_VT_$1),eco1_route,eco1)
+
 .PHONY: $(addsuffix -eco1,$(LEVELS))
 $(addsuffix -eco1,$(LEVELS)): %-eco1: %-eco1-patch
-	mkdir -p $(call eco1_results_of,$*,eco1_patch) $(call eco1_results_of,$*,eco1)
+	mkdir -p $(call eco1_results_of,$*,eco1_patch) $(call eco1_results_of,$*,eco1_route) $(call eco1_results_of,$*,eco1)
 	+$(call eco1_round,$*,eco1_patch,$(call eco_results_of,$*)/6_final.odb,$(call eco1_patch_of,$*),$\
 		$(CURDIR)/build/signoff/$*/parasitics,$(ECO1_MARGIN_$*))
 	$(SIGNOFF) run signoff/$*_eco1.toml --only parasitics -D variant=eco1_patch -D stage=6_1_fill \
 		-j $(SIGNOFF_JOBS) --out build/signoff-pre/$*_eco1
-	+$(call eco1_round,$*,eco1,$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb,,$\
+	+$(call eco1_round,$*,$(call eco1_round2_of,$*),$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb,,$\
 		$(CURDIR)/build/signoff-pre/$*_eco1/parasitics,$(ECO1_FINAL_MARGIN_$*),$\
 		$(call eco1_results_of,$*,eco1_patch)/eco1_touched_nets.txt)
+	+$(if $(ECO1_VT_$*),$(MAKE) --no-print-directory $*-eco1-vt)
 	cp $(call results_of,$*)/6_1_fill.sdc $(call eco1_results_of,$*,eco1)/6_1_fill.sdc
 	+$(call orfs,$*,eco1) do-6_report do-gds
+
+# Threshold swaps on the routed second round, with its sign-off extraction
+.PHONY: $(addsuffix -eco1-vt,$(LEVELS))
+$(addsuffix -eco1-vt,$(LEVELS)): %-eco1-vt:
+	$(SIGNOFF) run signoff/$*_eco1.toml --only parasitics -D variant=eco1_route -D stage=6_1_fill \
+		-j $(SIGNOFF_JOBS) --out build/signoff-pre/$*_eco1_route
+	cp $(call eco1_results_of,$*,eco1_route)/eco1_touched_nets.txt $(call eco1_results_of,$*,eco1)/eco1_touched_nets.txt
+	+$(call orfs,$*,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_vt.tcl RUN_LOG_NAME_STEM=eco1_vt \
+		ECO_ODB=$(call eco1_results_of,$*,eco1_route)/6_1_fill.odb ECO_OUT=$(call eco1_results_of,$*,eco1)/6_1_fill.odb \
+		ECO_SPEF_SLOW=$(CURDIR)/build/signoff-pre/$*_eco1_route/parasitics/$(spef_slow_$*).spef \
+		ECO_SPEF_FAST=$(CURDIR)/build/signoff-pre/$*_eco1_route/parasitics/$(spef_fast_$*).spef \
+		ECO_SETUP_MARGIN=$(ECO1_VT_MARGIN_$*)
+
+# The swaps read the same parasitics as the sign-off run, since every wire
+# stays. A small margin covers the difference between the two timers.
+ECO1_VT_MARGIN_nlc_asap7 = 3
 
 # ==============================================================================
 # Coefficient endpoints
