@@ -7,6 +7,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 read_db $::env(ECO_ODB)
+
+# Repair must keep to the flow's cells. Without the list, repair on ASAP7
+# resized scan flip-flops, five of them to SDFHx4, which no chain check knows.
+set_dont_use $::env(DONT_USE_CELLS)
+
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
