@@ -451,3 +451,49 @@ reference register and 0.023 ns at the ``ring_clk`` pin, where the model
 takes a ramp and the chip drives the pin's load of 0.12 to 0.14 pF. The
 port has over 4 ns of setup slack, so the margin of the table costs the
 chip nothing there.
+
+15 Release 1.1
+==============
+
+Release 1.1 is ECO 1 on the layout of release 1.0 (specification section
+13). The corrector must take the coefficient range of -32,767 to +32,767,
+and status bit 1 is also set by a sum of exactly -32,768 (interface
+section 1). The ports, pin order, outline, clock tree and every timing
+target are those of release 1.0, which the ECO's sign-off run holds
+against the 1.0 database. The hand-off views of release 1.1 are written
+from the ECO's database by ``make handoff HANDOFF_VARIANT=eco1`` to
+``build/handoff/LEVEL_eco1``, with the same files as release 1.0.
+
+Release 1.1 is not signed off either. Its open items and what the chip
+does about them are given in the following table.
+
+=========== ================================ ===============================================
+Product     Open item                        Action at the chip
+=========== ================================ ===============================================
+nlc_asap7   Mutant survivors, 6 of 30        As in section 14
+nlc_asap7   Nets rerouted, 1,321 of 1,274    None. A goal of the ECO's own size
+nlc_asap7   Scan checks of the ECO layout    Shift every chain of the 1.1 netlist in the
+                                             chip's scan test before relying on it
+nlc_sg13g2  Mutant survivors, 8 of 30        As in section 14
+nlc_sg13g2  ``ring_capture`` read-back gap   As in section 14. The gap is 0.402 ns (slow)
+                                             and 0.166 ns (fast) at release 1.1
+=========== ================================ ===============================================
+
+On ASAP7 the ECO's repair resized 19 scan flip-flops, five of them to
+SDFHx4, which the project's scan checks do not recognize, so neither the
+chain trace nor the scan shift simulation covers chain 0 beyond its 121st
+flip-flop. Every scan input is driven by the same net as at release 1.0.
+The timing models of release 1.1 carry no block derates either. The
+largest gaps between model and flat sign-off timing that the read-back of
+release 1.1 measured are given in the following table (ps on ASAP7, ns on
+IHP), and the chip keeps them as margin as in section 14. Both modes gave
+the same figures.
+
+=========== ====== ========== ========== ===================================
+Product     Corner Setup      Hold       Largest gap at
+=========== ====== ========== ========== ===================================
+nlc_asap7   slow   43.3       43.9       ``ring_shift``, ``s_cor_tvalid``
+nlc_asap7   fast   29.8       13.4       ``ring_shift``, ``scan_in[7]``
+nlc_sg13g2  slow   0.402      0.213      ``ring_capture``, ``s_raw_tdata[5]``
+nlc_sg13g2  fast   0.166      0.061      ``ring_capture``, ``scan_in[7]``
+=========== ====== ========== ========== ===================================

@@ -618,7 +618,12 @@ buffering. The changed nets are then routed in detail. The sign-off command
 extracts that layout, and the same script repairs and routes the nets of
 the ECO once more with those parasitics, because rerouting the changed nets
 has cost about 5 ps on ASAP7 before. The two rounds are variants
-``eco1_patch`` and ``eco1``.
+``eco1_patch`` and ``eco1``. On ASAP7 the second round's reroute still
+cost setup (-10.2 ps in run r17), so that round is written as
+``eco1_route``, extracted once more, and closed in ``eco1`` by threshold
+swaps (R to L to SL) of the cells on the failing paths, which keep every
+wire. Registers, clock gates and clock buffers keep their cells. Repair in
+every round keeps to the flow's dont-use list.
 
 The comparison with the 1.0 database keeps the items of the following
 table.

@@ -21,27 +21,42 @@ scan pins on the west edge.
 
 ## Status
 
-Release 1.0 of both products is declared, and the block is **not signed
-off**: mutants stay open on both levels and the IHP hand-off read-back
-misses its tolerance on one port, after three attempts each.
+Release 1.1 of both products (ECO 1, symmetric coefficient saturation) is
+declared on the layouts of release 1.0, and like release 1.0 it is **not
+signed off**: the mutants stay open on both levels, and the IHP hand-off
+read-back misses its tolerance on one port. On ASAP7 the ECO also missed
+its own goal on the nets rerouted, and its repair resized scan flip-flops
+outside the scan cell list, so the project's scan checks fail on that
+layout.
 
-The release run r16 (commit d994099, 2 h 29 min and 3 min on this
-machine) ran `make -k -j2 signoff` and then `make handoff` from a clean
-checkout with `build/` linked to an empty folder. It built both levels to
-GDS, extracted them with the sign-off command, ran the ECO, the whole
-sign-off run and the own checks, and wrote and read back the hand-off
-views:
+| Release | Design commit | Frozen RTL | ECO | Release run | Status |
+|---|---|---|---|---|---|
+| 1.0 | d994099 (declared at d1c3d0b) | 366877c | none | r16, repeated in r17 | not signed off: mutants open on both levels, IHP read-back gap |
+| 1.1 | this README's commit (r17 ran 4c4f33f to 527ab7e, see its record) | 366877c with `eco/rtl.patch` | ECO 1 on the 1.0 databases, layout variant `eco1` | r17 | not signed off: mutants open on both levels, IHP read-back gap, and on ASAP7 the nets-rerouted goal and the scan checks |
 
-- `nlc_asap7`: SIGNOFF OPEN, 26 checks passed, only mutants open (23 of
-  30). Setup +1.63 ps, hold +8.37 ps. Own checks PASS. HANDOFF READBACK
-  PASS.
-- `nlc_sg13g2`: SIGNOFF OPEN, 27 checks passed, only mutants open (22 of
-  30). Setup +0.0668 ns, hold +0.0514 ns. Own checks PASS. HANDOFF
-  READBACK FAIL on setup at `ring_capture`, 0.402 ns against 0.399 ns.
+The release run r17 ran in one session on this machine from a fresh clone
+with `build/` linked to an empty folder: `make -k -j2 signoff` (release
+1.0, 2 h 20 min), then the ECO of both levels with their whole sign-off
+runs (on ASAP7 with a threshold-swap stage added during the run and run by
+hand, as its record says), and then the hand-off of 1.1 with
+`HANDOFF_VARIANT=eco1` for each level. Its verdicts:
 
-Every figure that the sign-off run records equals those of runs r14 and
-r15. The run record `runs/r16_release_run.rst` compares them. The run
-times depend on the machine and its load.
+- `nlc_asap7` 1.0: SIGNOFF OPEN, 26 checks passed, only mutants open.
+  Own checks PASS. `nlc_sg13g2` 1.0: SIGNOFF OPEN, 27 passed, only
+  mutants open. Own checks PASS.
+- `nlc_asap7_eco1`: SIGNOFF OPEN, 26 checks passed; open: mutants (23 of
+  30) and goals (`nets_rerouted` 1,321 against 1,274). Setup +6.95 ps, hold
+  +7.02 ps. Own checks FAIL (scan_shift and the floorplan check's scan
+  item). HANDOFF READBACK PASS, hand-off faults 7 of 7 caught.
+- `nlc_sg13g2_eco1`: SIGNOFF OPEN, 28 checks passed, only mutants open (22
+  of 30). Setup +0.0319 ns, hold +0.0511 ns. Own checks PASS. HANDOFF
+  READBACK FAIL on setup at `ring_capture`, as at release 1.0; hand-off
+  faults 8 of 8 caught, the run failing only on that known miss.
+
+The 1.0 rebuild in r17 left the 1.0 rows of `runs/signoff.csv` unchanged,
+so every figure of release 1.0 equals r16's. The run times depend on the machine and its
+load. The run record `runs/r17_eco1.rst` has the details, and
+`runs/r16_release_run.rst` those of release 1.0.
 
 The RTL is frozen at commit 366877c. A later RTL change needs a reason from
 a report, a review or a failing test. The block is flat on each product, so
@@ -59,7 +74,12 @@ antennas, IR drop, power, clock skew at the port registers, the own checks
 with their fault runs, the miter proofs of the saturation survivors, the
 hand-off views of both levels with their read-back (`make handoff`,
 which IHP misses on one port), the
-integration notes (`doc/integration.rst`), and CI with coverage.
+integration notes (`doc/integration.rst`), and CI with coverage. For
+release 1.1: the ECO's patches of RTL, model, cases and bench with their
+check on the 1.0 RTL (`eco/`, specification section 13), the netlist
+patch tool, both ECO rounds on both levels, the sign-off configurations
+with `[frozen]` and goals, the own checks on the ECO variant, the hand-off
+of 1.1 with its read-back, and the ECO's bench and mutants in CI.
 
 Open, each with its row in `signoff/pending`:
 
@@ -79,13 +99,54 @@ Open, each with its row in `signoff/pending`:
   The key has no colon because the read-back is the project's own
   script.
 
-`doc/integration.rst`, section 14, tells the chip what to do about each.
+- `nlc_asap7_eco1:mutants:all`: 24 of 30 caught on the patched RTL at
+  this commit (23 in the release run r17, before the case `coef_third`).
+  The six survivors are of the kinds listed above.
+- `nlc_sg13g2_eco1:mutants:all`: 22 of 30 caught, the same eight
+  survivors as at release 1.0.
+- `nlc_asap7_eco1:goals:nets_rerouted`: 1,321 nets rerouted against the
+  goal of 1,274. The second round rerouted every net of the first again.
+- `nlc_asap7_eco1_scan`: scan_shift and the floorplan check fail on the
+  ASAP7 ECO layout, because repair resized 19 scan flip-flops, five of them
+  to SDFHx4, outside the scan cell list. The ECO script now applies the
+  flow's dont-use list, which has not been run on ASAP7.
 
-## Targets and results
+The IHP read-back gap of release 1.0 stands at release 1.1 with the same
+figures, under the same row.
+
+`doc/integration.rst`, sections 14 and 15, tells the chip what to do about
+each.
+
+## Targets and results of release 1.1
+
+Both columns come from the release run r17 (section 1 of its record names
+the commits that it ran), from the whole sign-off runs of
+`signoff/LEVEL_eco1.toml` on the layout variant `eco1`, and are in
+`runs/signoff.csv` under `nlc_asap7_eco1` and `nlc_sg13g2_eco1`. The
+targets are those of release 1.0. Timing is at the slow corner for setup
+and the fast corner for hold, as below.
+
+| Target | Specification | nlc_asap7 | nlc_sg13g2 |
+|---|---|---|---|
+| Setup, sign-off extraction | WNS >= 0 | +6.95 ps | +0.0319 ns |
+| Hold, sign-off extraction | WNS >= 0 | +7.02 ps | +0.0511 ns |
+| Setup into the coefficient registers, before and after | budget of section 13.2 | +11.2 to +7.0 ps | +0.223 to +0.092 ns |
+| Slew, load, fanout | Liberty and SDC limits | met | met |
+| DRC, LVS, antennas | clean | clean (the kit has no antenna rules) | clean |
+| Static IR drop | 2% / 3% | 0.51% | 0.15% |
+| Power, workload | | 24.4 mW | 79.4 mW |
+| Ports, pins, pin order, outline, clock tree | kept from 1.0 (`[frozen]`) | kept | kept |
+| Cells added | at most 826 / 472 (section 13.4) | 506 | 176 |
+| Nets rerouted | at most 1,274 / 728 (section 13.4) | 1,321 (open) | 551 |
+| Mutants (open) | 26 of 30 | 23 in r17, 24 at this commit | 22 |
+| Own checks on `eco1` | pass | fail (scan checks, open) | pass |
+| Hand-off read-back (open on IHP) | within the stated tolerance | pass | fails on `ring_capture` setup, 0.402 against 0.400 ns (slow), 0.166 against 0.158 ns (fast), as at release 1.0 |
+
+## Targets and results of release 1.0
 
 Both columns come from the release run r16 at commit d994099, whose
-figures equal those of r14 at commit 9771b3c and r15, and are in
-`runs/signoff.csv`. The Source column names the run whose record holds the
+figures equal those of r14 at commit 9771b3c, r15 and the 1.0 rebuild of
+r17, and are in `runs/signoff.csv`. The Source column names the run whose record holds the
 details. Timing is at the slow corner for setup and the fast corner for
 hold, with scan flip-flops, clock gates, 5% derates and the specified
 uncertainty; every mode and corner is in the run record.
@@ -179,9 +240,21 @@ views. `make formal` runs the miter proofs of the saturation survivors.
 `make cases` regenerates the test cases from the model, and
 `make routed-pictures` the pictures in `runs/`.
 
+ECO 1 (release 1.1) starts from the databases of `make signoff`.
+`make -k -j2 eco1-signoff` applies the patches in `eco/` to a copy of the
+project in `build/eco1/src`, synthesizes the patched RTL, makes the netlist
+patch, runs both ECO rounds on each level's 1.0 database into the layout
+variant `eco1`, and then the whole sign-off run of
+`signoff/LEVEL_eco1.toml` with `--record`, the coefficient-slack report and
+the own checks on that variant (`build/checks/LEVEL-eco1`).
+`make -k -j2 handoff HANDOFF_VARIANT=eco1` writes and reads back the
+hand-off of release 1.1 in `build/handoff/LEVEL_eco1`.
+`make eco1-cases-on-1.0` plays the patched cases on the 1.0 RTL, where
+every changed case must fail and every other case pass.
+
 The project needs OpenROAD-flow-scripts in `$FLOW_HOME`, the asap7 and
 ihp-sg13g2 kits, Yosys with read_slang, OpenROAD, OpenSTA, KLayout,
-Verilator, Icarus Verilog, SymbiYosys with Yices, Python 3, ImageMagick for the pictures, and the
+Verilator, Icarus Verilog, SymbiYosys with Yices, Z3 (the ECO's patch tool), Python 3, ImageMagick for the pictures, and the
 sign-off command `signoff`, which is the project's sign-off. Only
 `SIGNOFF PASS` from it counts as signed off.
 
@@ -198,4 +271,5 @@ sign-off command `signoff`, which is the project's sign-off. Only
 | `flow/` | ORFS configuration and Tcl hooks by stage, ECO and hand-off scripts |
 | `designs/`, `signoff/` | Sign-off configuration, locked limits and open items |
 | `scripts/` | Own checks: floorplan, scan shift, four-state, fault runs |
+| `eco/` | ECO 1: patches of RTL, model, cases and bench, netlist patch tool, ECO script and design files |
 | `runs/` | Run table, run records and pictures |
