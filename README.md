@@ -78,7 +78,8 @@ integration notes (`doc/integration.rst`), and CI with coverage. For
 release 1.1: the ECO's patches of RTL, model, cases and bench with their
 check on the 1.0 RTL (`eco/`, specification section 13), the netlist
 patch tool, both ECO rounds on both levels, the sign-off configurations
-with `[frozen]` and goals, the own checks on the ECO variant, the hand-off
+with `[frozen]` and goals, the own checks and fault runs by layout variant
+(passed on IHP, open on ASAP7 below), the hand-off
 of 1.1 with its read-back, and the ECO's bench and mutants in CI.
 
 Open, each with its row in `signoff/pending`:
@@ -111,8 +112,8 @@ Open, each with its row in `signoff/pending`:
   to SDFHx4, outside the scan cell list. The ECO script now applies the
   flow's dont-use list, which has not been run on ASAP7.
 
-The IHP read-back gap of release 1.0 stands at release 1.1 with the same
-figures, under the same row.
+The IHP read-back gap of release 1.0 stands at release 1.1, at 0.402 ns
+(slow) and 0.166 ns (fast), under the same row.
 
 `doc/integration.rst`, sections 14 and 15, tells the chip what to do about
 each.
@@ -130,7 +131,7 @@ and the fast corner for hold, as below.
 |---|---|---|---|
 | Setup, sign-off extraction | WNS >= 0 | +6.95 ps | +0.0319 ns |
 | Hold, sign-off extraction | WNS >= 0 | +7.02 ps | +0.0511 ns |
-| Setup into the coefficient registers, before and after | budget of section 13.2 | +11.2 to +7.0 ps | +0.223 to +0.092 ns |
+| Setup into the coefficient registers, before and after | budget of section 13.2 | +11.2 to +6.95 ps | +0.223 to +0.032 ns |
 | Slew, load, fanout | Liberty and SDC limits | met | met |
 | DRC, LVS, antennas | clean | clean (the kit has no antenna rules) | clean |
 | Static IR drop | 2% / 3% | 0.51% | 0.15% |
