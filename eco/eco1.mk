@@ -80,9 +80,10 @@ ECO1_MARGIN_nlc_sg13g2       = 0
 ECO1_FINAL_MARGIN_nlc_asap7  = $(ECO_MARGIN_nlc_asap7)
 ECO1_FINAL_MARGIN_nlc_sg13g2 = $(ECO_MARGIN_nlc_sg13g2)
 
-# One round of eco/eco1.tcl: level, variant, start, patch, parasitics, margin
-# and the nets of an earlier round that repair may change
-eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
+# One round of eco/eco1.tcl: level, variant, start, patch, parasitics, margin,
+# the nets of an earlier round that repair may change, and whether those keep
+# their wires
+eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 ECO_KEEP_WIRES=$8 \
 	ECO1_SCRIPTS=$(CURDIR)/eco ECO_ODB=$3 ECO_OUT=$(call eco1_results_of,$1,$2)/6_1_fill.odb ECO_PATCH=$4 \
 	ECO_COEFFICIENT_PINS="$(ECO1_COEFFICIENT_PINS)" \
 	ECO_SPEF_SLOW=$5/$(spef_slow_$1).spef ECO_SPEF_FAST=$5/$(spef_fast_$1).spef \
@@ -97,6 +98,12 @@ eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NA
 # wire (variant eco1).
 ECO1_VT_nlc_asap7 = 1
 
+# On ASAP7 the second round keeps the wires of the first and routes only the
+# nets that its own repair changes. Taking the wires off every net of the
+# first round rerouted 1,321 nets in all (run r17), above the goal of 1,274.
+# IHP's second round is as in run r17, 551 nets against a goal of 728.
+ECO1_KEEP_WIRES_nlc_asap7 = 1
+
 eco1_round2_of = $(if $(ECO1_VT_$1),eco1_route,eco1)
 
 .PHONY: $(addsuffix -eco1,$(LEVELS))
@@ -108,7 +115,7 @@ $(addsuffix -eco1,$(LEVELS)): %-eco1: %-eco1-patch
 		-j $(SIGNOFF_JOBS) --out build/signoff-pre/$*_eco1
 	+$(call eco1_round,$*,$(call eco1_round2_of,$*),$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb,,$\
 		$(CURDIR)/build/signoff-pre/$*_eco1/parasitics,$(ECO1_FINAL_MARGIN_$*),$\
-		$(call eco1_results_of,$*,eco1_patch)/eco1_touched_nets.txt)
+		$(call eco1_results_of,$*,eco1_patch)/eco1_touched_nets.txt,$(ECO1_KEEP_WIRES_$*))
 	+$(if $(ECO1_VT_$*),$(MAKE) --no-print-directory $*-eco1-vt)
 	cp $(call results_of,$*)/6_1_fill.sdc $(call eco1_results_of,$*,eco1)/6_1_fill.sdc
 	+$(call orfs,$*,eco1) do-6_report do-gds
