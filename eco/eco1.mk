@@ -177,12 +177,13 @@ $(addsuffix -eco1-signoff,$(LEVELS)): %-eco1-signoff: %-eco1
 # ==============================================================================
 
 # Patch cells, coefficient registers and the nets of both rounds, in the area
-# that the patch cells span (runs/)
+# that the patch cells span, for the record of run ECO1_RUN in runs/
+ECO1_RUN ?= r18
 .PHONY: $(addsuffix -eco1-picture,$(LEVELS))
 $(addsuffix -eco1-picture,$(LEVELS)): %-eco1-picture:
 	cat $(call eco1_results_of,$*,eco1_patch)/eco1_touched_nets.txt $(call eco1_results_of,$*,eco1)/eco1_touched_nets.txt \
 		> $(ECO1_DIR)/$*/picture_nets.txt
 	PICTURE_ODB=$(call eco1_results_of,$*,eco1)/6_final.odb PICTURE_NETS=$(ECO1_DIR)/$*/picture_nets.txt \
-		PICTURE_OUT=runs/r17_$*_eco1.png PICTURE_WIDTH=900 \
+		PICTURE_OUT=runs/$(ECO1_RUN)_$*_eco1.png PICTURE_WIDTH=900 \
 		xvfb-run -a openroad -no_splash -gui eco/eco1_picture.tcl
-	convert runs/r17_$*_eco1.png -colors 64 -strip runs/r17_$*_eco1.png
+	convert runs/$(ECO1_RUN)_$*_eco1.png -colors 64 -strip runs/$(ECO1_RUN)_$*_eco1.png
