@@ -98,10 +98,10 @@ eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NA
 # wire (variant eco1).
 ECO1_VT_nlc_asap7 = 1
 
-# On ASAP7 the second round keeps the wires of the first and routes only the
-# nets that its own repair changes. Taking the wires off every net of the
-# first round rerouted 1,321 nets in all (run r17), above the goal of 1,274.
-# IHP's second round is as in run r17, 551 nets against a goal of 728.
+# On ASAP7 the second round keeps the wires of the first and repairs by
+# threshold swaps, which change no net. Taking the wires off every net of
+# the first round rerouted 1,321 nets in all (run r17), above the goal of
+# 1,274. IHP's second round is as in run r17, 551 nets against a goal of 728.
 ECO1_KEEP_WIRES_nlc_asap7 = 1
 
 eco1_round2_of = $(if $(ECO1_VT_$1),eco1_route,eco1)

@@ -338,11 +338,11 @@ legalize_changed
 # from extracted nets.
 #
 # With ECO_KEEP_WIRES set (the second round on ASAP7), the nets of the
-# earlier round keep their wires and their sign-off parasitics. A net that
-# repair changes is then estimated from placement, which needs no global
-# route, and only such nets are routed again. A second round that took the
-# wires off every net of the first rerouted 1,321 nets in all on ASAP7
-# (run r17), above the goal of 1,274.
+# earlier round keep their wires and their sign-off parasitics, repair
+# swaps thresholds only, and only nets whose pins or cells changed are
+# routed again. A second round that took the wires off every net of the
+# first rerouted 1,321 nets in all on ASAP7 (run r17), above the goal of
+# 1,274.
 set keep_wires [expr {[env_var_exists_and_non_empty ECO_KEEP_WIRES] && $::env(ECO_KEEP_WIRES)}]
 set patched_nets [changed_nets]
 set open_nets $patched_nets
@@ -393,9 +393,9 @@ foreach net [$block getNets] {
 puts "ECO 1: repair on [dict size $open_nets] nets, [llength $held_nets] held"
 
 log_cmd global_route -start_incremental
-# The resizer buffers along global routes once a SPEF is read, and the nets
-# with kept wires do not have them whole (RSZ-0074 on ASAP7). Nets that
-# repair changes are then estimated from placement instead.
+# With kept wires the resizer would buffer along global routes, which those
+# wires do not give whole (RSZ-0074 on ASAP7), so repair_design estimates
+# from placement. repair_timing sets the source back on a routed database.
 if {$keep_wires} {
   est::set_parasitics_src placement
 }
@@ -408,10 +408,13 @@ if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
   set setup_args $::env(ECO_SETUP_ARGS)
 }
 set held_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-# With kept wires the resizer's buffering still reads global routes and
-# stops on them (RSZ-0074), so that round repairs by sizing alone.
+# With kept wires that round repairs by threshold swaps alone. On a routed
+# database the resizer's buffering reads global routes, which the kept
+# wires do not give whole (RSZ-0074). Upsized cells move and took 31 nets
+# and 140 of their neighbours into the reroute on the r17 first round,
+# which put the ECO one net above its goal.
 if {$keep_wires} {
-  lappend setup_args -skip_buffering
+  lappend setup_args -sequence vt_swap -skip_buffering -skip_last_gasp -skip_size_down
 }
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_passes 20 -verbose {*}$held_args {*}$setup_args
@@ -541,7 +544,12 @@ proc clear_pin_net {messages} {
 proc route_once {} {
   log_cmd detailed_route {*}$::route_args
 }
-for {set attempt 1} {1} {incr attempt} {
+# A round that changed no net has nothing to route.
+set route_needed [expr {[dict size $touched] > 0}]
+if {!$route_needed} {
+  puts "ECO 1: no net changed, detailed routing skipped"
+}
+for {set attempt 1} {$route_needed} {incr attempt} {
   if {![catch {tee -variable route_messages route_once} message]} {
     break
   }
