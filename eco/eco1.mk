@@ -80,61 +80,53 @@ ECO1_MARGIN_nlc_sg13g2       = 0
 ECO1_FINAL_MARGIN_nlc_asap7  = $(ECO_MARGIN_nlc_asap7)
 ECO1_FINAL_MARGIN_nlc_sg13g2 = $(ECO_MARGIN_nlc_sg13g2)
 
-# One round of eco/eco1.tcl: level, variant, start, patch, parasitics, margin,
-# the nets of an earlier round that repair may change, and whether those keep
-# their wires
-eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 ECO_KEEP_WIRES=$8 \
+# One round of eco/eco1.tcl: level, variant, start, patch, parasitics, margin
+# and the nets of an earlier round that repair may change
+eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1 \
 	ECO1_SCRIPTS=$(CURDIR)/eco ECO_ODB=$3 ECO_OUT=$(call eco1_results_of,$1,$2)/6_1_fill.odb ECO_PATCH=$4 \
 	ECO_COEFFICIENT_PINS="$(ECO1_COEFFICIENT_PINS)" \
 	ECO_SPEF_SLOW=$5/$(spef_slow_$1).spef ECO_SPEF_FAST=$5/$(spef_fast_$1).spef \
 	ECO_SETUP_MARGIN=$6 ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$1)" ECO_REPAIR_NETS=$7
 
+# Threshold swaps of eco/eco1_vt.tcl: level, start, parasitics and margin,
+# written to variant eco1
+eco1_vt_round = $(call orfs,$1,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_vt.tcl RUN_LOG_NAME_STEM=eco1_vt \
+	ECO_ODB=$2 ECO_OUT=$(call eco1_results_of,$1,eco1)/6_1_fill.odb \
+	ECO_SPEF_SLOW=$3/$(spef_slow_$1).spef ECO_SPEF_FAST=$3/$(spef_fast_$1).spef ECO_SETUP_MARGIN=$4
+
 # Round 1: the patch is placed beside the registers it feeds, repaired and
 # routed on the 1.0 final database (variant eco1_patch). Round 2: the
-# sign-off command extracts that layout, and the same script repairs and
-# routes it once more with those parasitics (variant eco1). On ASAP7 that
-# reroute still cost setup (-10 ps in r17), so round 2 writes eco1_route,
-# which is extracted again and closed by threshold swaps that keep every
-# wire (variant eco1).
+# sign-off command extracts that layout and it is repaired once more with
+# those parasitics (variant eco1). On IHP the same script repairs and
+# routes again. On ASAP7 that reroute cost setup (-10.2 ps in r17), took
+# the wires off every net of the first round, and brought the nets rerouted
+# to 1,321 against the goal of 1,274. There round 2 swaps thresholds on the
+# failing paths, which keeps every wire, so nothing is routed again.
+# Repair by the resizer on the routed database cannot do that: its global
+# routing in incremental mode took the wires off every net of each swapped
+# cell (260 nets for 76 swaps), and without global routes it stopped with
+# signal 11.
 ECO1_VT_nlc_asap7 = 1
-
-# On ASAP7 the second round keeps the wires of the first and repairs by
-# threshold swaps, which change no net. Taking the wires off every net of
-# the first round rerouted 1,321 nets in all (run r17), above the goal of
-# 1,274. IHP's second round is as in run r17, 551 nets against a goal of 728.
-ECO1_KEEP_WIRES_nlc_asap7 = 1
-
-eco1_round2_of = $(if $(ECO1_VT_$1),eco1_route,eco1)
 
 .PHONY: $(addsuffix -eco1,$(LEVELS))
 $(addsuffix -eco1,$(LEVELS)): %-eco1: %-eco1-patch
-	mkdir -p $(call eco1_results_of,$*,eco1_patch) $(call eco1_results_of,$*,eco1_route) $(call eco1_results_of,$*,eco1)
+	mkdir -p $(call eco1_results_of,$*,eco1_patch) $(call eco1_results_of,$*,eco1)
 	+$(call eco1_round,$*,eco1_patch,$(call eco_results_of,$*)/6_final.odb,$(call eco1_patch_of,$*),$\
 		$(CURDIR)/build/signoff/$*/parasitics,$(ECO1_MARGIN_$*))
 	$(SIGNOFF) run signoff/$*_eco1.toml --only parasitics -D variant=eco1_patch -D stage=6_1_fill \
 		-j $(SIGNOFF_JOBS) --out build/signoff-pre/$*_eco1
-	+$(call eco1_round,$*,$(call eco1_round2_of,$*),$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb,,$\
-		$(CURDIR)/build/signoff-pre/$*_eco1/parasitics,$(ECO1_FINAL_MARGIN_$*),$\
-		$(call eco1_results_of,$*,eco1_patch)/eco1_touched_nets.txt,$(ECO1_KEEP_WIRES_$*))
-	+$(if $(ECO1_VT_$*),$(MAKE) --no-print-directory $*-eco1-vt)
+	+$(if $(ECO1_VT_$*),$\
+		$(call eco1_vt_round,$*,$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb,$\
+			$(CURDIR)/build/signoff-pre/$*_eco1/parasitics,$(ECO1_VT_MARGIN_$*)),$\
+		$(call eco1_round,$*,eco1,$(call eco1_results_of,$*,eco1_patch)/6_1_fill.odb,,$\
+			$(CURDIR)/build/signoff-pre/$*_eco1/parasitics,$(ECO1_FINAL_MARGIN_$*),$\
+			$(call eco1_results_of,$*,eco1_patch)/eco1_touched_nets.txt))
 	cp $(call results_of,$*)/6_1_fill.sdc $(call eco1_results_of,$*,eco1)/6_1_fill.sdc
 	+$(call orfs,$*,eco1) do-6_report do-gds
 
-# Threshold swaps on the routed second round, with its sign-off extraction
-.PHONY: $(addsuffix -eco1-vt,$(LEVELS))
-$(addsuffix -eco1-vt,$(LEVELS)): %-eco1-vt:
-	$(SIGNOFF) run signoff/$*_eco1.toml --only parasitics -D variant=eco1_route -D stage=6_1_fill \
-		-j $(SIGNOFF_JOBS) --out build/signoff-pre/$*_eco1_route
-	cp $(call eco1_results_of,$*,eco1_route)/eco1_touched_nets.txt $(call eco1_results_of,$*,eco1)/eco1_touched_nets.txt
-	+$(call orfs,$*,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_vt.tcl RUN_LOG_NAME_STEM=eco1_vt \
-		ECO_ODB=$(call eco1_results_of,$*,eco1_route)/6_1_fill.odb ECO_OUT=$(call eco1_results_of,$*,eco1)/6_1_fill.odb \
-		ECO_SPEF_SLOW=$(CURDIR)/build/signoff-pre/$*_eco1_route/parasitics/$(spef_slow_$*).spef \
-		ECO_SPEF_FAST=$(CURDIR)/build/signoff-pre/$*_eco1_route/parasitics/$(spef_fast_$*).spef \
-		ECO_SETUP_MARGIN=$(ECO1_VT_MARGIN_$*)
-
 # The swaps read the same parasitics as the sign-off run, since every wire
-# stays. A small margin covers the difference between the two timers.
-ECO1_VT_MARGIN_nlc_asap7 = 3
+# stays. The margin is that of the 1.0 ECO.
+ECO1_VT_MARGIN_nlc_asap7 = $(ECO_MARGIN_nlc_asap7)
 
 # ==============================================================================
 # Coefficient endpoints

@@ -328,22 +328,13 @@ legalize_changed
 # ==============================================================================
 
 # Repair works on the nets that the ECO changed, those of the patch round
-# included (ECO_REPAIR_NETS). In the patch round they lose their wires and
-# are routed globally afresh, because the routes that global routing takes
-# over from wires or stored guides of the routed 1.0 layout miss pins of
-# some nets (EST-0026), and repair stopped on them (RSZ-0074). Nets whose
-# pins changed in this round are estimated from those routes, and every
-# other net keeps its sign-off parasitics. The estimate read 0.6 ns better
-# than the extraction of the routed patch on IHP, so the second round works
-# from extracted nets.
-#
-# With ECO_KEEP_WIRES set (the second round on ASAP7), the nets of the
-# earlier round keep their wires and their sign-off parasitics, repair
-# swaps thresholds only, and only nets whose pins or cells changed are
-# routed again. A second round that took the wires off every net of the
-# first rerouted 1,321 nets in all on ASAP7 (run r17), above the goal of
-# 1,274.
-set keep_wires [expr {[env_var_exists_and_non_empty ECO_KEEP_WIRES] && $::env(ECO_KEEP_WIRES)}]
+# included (ECO_REPAIR_NETS). They lose their wires and are routed globally
+# afresh, because the routes that global routing takes over from wires or
+# stored guides of the routed 1.0 layout miss pins of some nets (EST-0026),
+# and repair stopped on them (RSZ-0074). Nets whose pins changed in this
+# round are estimated from those routes, and every other net keeps its
+# sign-off parasitics. The estimate read 0.6 ns better than the extraction
+# of the routed patch on IHP, so the second round works from extracted nets.
 set patched_nets [changed_nets]
 set open_nets $patched_nets
 if {[env_var_exists_and_non_empty ECO_REPAIR_NETS]} {
@@ -356,14 +347,12 @@ if {[env_var_exists_and_non_empty ECO_REPAIR_NETS]} {
   }
   close $handle
 }
-set cleared [expr {$keep_wires ? $patched_nets : $open_nets}]
-dict for {name net} $cleared {
+dict for {name net} $open_nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO 1: wires of [dict size $cleared] nets taken off before global routing"
 
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   source $::env(FASTROUTE_TCL)
@@ -373,11 +362,7 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
 log_cmd global_route
-if {$keep_wires} {
-  log_cmd estimate_parasitics -placement
-} else {
-  log_cmd estimate_parasitics -global_routing
-}
+log_cmd estimate_parasitics -global_routing
 read_corner_spefs [dict keys $patched_nets]
 report_state "patched"
 
@@ -393,12 +378,6 @@ foreach net [$block getNets] {
 puts "ECO 1: repair on [dict size $open_nets] nets, [llength $held_nets] held"
 
 log_cmd global_route -start_incremental
-# With kept wires the resizer would buffer along global routes, which those
-# wires do not give whole (RSZ-0074 on ASAP7), so repair_design estimates
-# from placement. repair_timing sets the source back on a routed database.
-if {$keep_wires} {
-  est::set_parasitics_src placement
-}
 repair_design_helper
 
 # Pin swaps, clones and buffer removal connect pins to held nets, which the
@@ -408,14 +387,6 @@ if {[env_var_exists_and_non_empty ECO_SETUP_ARGS]} {
   set setup_args $::env(ECO_SETUP_ARGS)
 }
 set held_args {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-# With kept wires that round repairs by threshold swaps alone. On a routed
-# database the resizer's buffering reads global routes, which the kept
-# wires do not give whole (RSZ-0074). Upsized cells move and took 31 nets
-# and 140 of their neighbours into the reroute on the r17 first round,
-# which put the ECO one net above its goal.
-if {$keep_wires} {
-  lappend setup_args -sequence vt_swap -skip_buffering -skip_last_gasp -skip_size_down
-}
 log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
   -max_passes 20 -verbose {*}$held_args {*}$setup_args
 # Hold is repaired only where it fails. A margin would reach into held nets.
@@ -431,71 +402,7 @@ legalize_changed
 # Routing
 # ==============================================================================
 
-# A cell that takes another threshold of the same footprint keeps its pins,
-# so its nets keep their wires when the earlier round's wires are kept.
-proc rect_of {rect} {
-  list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
-}
-
-proc same_footprint {inst} {
-  set name [$inst getName]
-  if {![dict exists $::cell_before $name]} {
-    return 0
-  }
-  lassign [dict get $::cell_before $name] master_name location
-  if {$location ne [$inst getLocation]} {
-    return 0
-  }
-  set old [[ord::get_db] findMaster $master_name]
-  set new [$inst getMaster]
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-    return 0
-  }
-  foreach mterm [$old getMTerms] {
-    set twin [$new findMTerm [$mterm getName]]
-    if {$twin eq "NULL" || [rect_of [$mterm getBBox]] ne [rect_of [$twin getBBox]]} {
-      return 0
-    }
-  }
-  return [expr {[llength [$old getMTerms]] == [llength [$new getMTerms]]}]
-}
-
-if {$keep_wires} {
-  set touched [dict create]
-  set kept_swaps 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cell_before $name] && [same_footprint $inst]
-        && [lindex [dict get $cell_before $name] 0] ne [[$inst getMaster] getName]} {
-      incr kept_swaps
-    }
-  }
-  dict for {name net} [changed_nets] {
-    set reason 0
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      set reason 1
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $cell_before $inst_name]} {
-        set reason 1
-      } else {
-        lassign [dict get $cell_before $inst_name] master location
-        if {($master ne [[$inst getMaster] getName] || $location ne [$inst getLocation])
-            && ![same_footprint $inst]} {
-          set reason 1
-        }
-      }
-    }
-    if {$reason} {
-      dict set touched $name $net
-    }
-  }
-  puts "ECO 1: $kept_swaps cells changed threshold in place, their nets keep their wires"
-} else {
-  set touched [dict merge $open_nets [changed_nets]]
-}
+set touched [dict merge $open_nets [changed_nets]]
 dict for {name net} $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -544,12 +451,7 @@ proc clear_pin_net {messages} {
 proc route_once {} {
   log_cmd detailed_route {*}$::route_args
 }
-# A round that changed no net has nothing to route.
-set route_needed [expr {[dict size $touched] > 0}]
-if {!$route_needed} {
-  puts "ECO 1: no net changed, detailed routing skipped"
-}
-for {set attempt 1} {$route_needed} {incr attempt} {
+for {set attempt 1} {1} {incr attempt} {
   if {![catch {tee -variable route_messages route_once} message]} {
     break
   }

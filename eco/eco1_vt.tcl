@@ -105,4 +105,8 @@ for {set pass 1} {$pass <= 20} {incr pass} {
 puts "ECO 1 VT: [dict size $swapped] cells swapped in all"
 report_state "after"
 
+# Swaps keep every wire, so the stage reroutes no net. Its list of nets to
+# route is written empty for the picture and the run record.
+close [open $::env(RESULTS_DIR)/eco1_touched_nets.txt w]
+
 log_cmd write_db $::env(ECO_OUT)
