@@ -615,23 +615,21 @@ from the 1.0 database miss pins on some nets and repair stops on them. These
 nets are estimated from global routing, every other net keeps its sign-off
 parasitics and is held for the repair, and timing is repaired by sizing and
 buffering. The changed nets are then routed in detail. The sign-off command
-extracts that layout, and the same script repairs the nets of the ECO once
-more with those parasitics and routes what that repair changed, because
-rerouting the changed nets has cost about 5 ps on ASAP7 before. The two
-rounds are variants ``eco1_patch`` and ``eco1``.
+extracts that layout, and it is repaired once more with those parasitics,
+because rerouting the changed nets has cost about 5 ps on ASAP7 before. The
+two rounds are variants ``eco1_patch`` and ``eco1``.
 
-On IHP the second round takes the wires off every net of the first round
-and routes them globally afresh, as the first round does. On ASAP7 that
-reroute cost setup (-10.2 ps in run r17) and brought the nets rerouted to
-1,321, above the goal of section 13.4. There the second round keeps the
-first round's wires and their extracted parasitics and repairs by threshold
-swaps (R to L to SL) alone. The flavours of a cell share its outline and
-pins, so no net is routed again. Sizing moved cells and took their
-neighbours' wires into the reroute (171 nets for 17 upsized cells), and
-the resizer's buffering reads global routes, which the kept wires do not
-give whole (RSZ-0074). That round is written as ``eco1_route``, extracted
-once more, and closed in ``eco1`` by threshold swaps of the cells on the
-failing paths, should any remain. Registers, clock gates and clock buffers keep their cells. Repair in
+On IHP the second round is the same script: it takes the wires off every
+net of the first round, routes them globally afresh, repairs and routes
+them again. On ASAP7 that reroute cost setup (-10.2 ps in run r17) and
+brought the nets rerouted to 1,321, above the goal of section 13.4. There
+the second round swaps thresholds (R to L to SL) of the cells on every path
+below the margin of 10 ps, with the extracted parasitics, which keeps every
+wire, so no net is routed again. The flavours of a cell share its outline
+and pins. The resizer cannot make that repair on the routed layout: its
+global routing in incremental mode took the wires off every net of each
+swapped cell (260 nets for 76 swaps), and without global routes it
+stopped. Registers, clock gates and clock buffers keep their cells. Repair in
 every round keeps to the flow's dont-use list.
 
 The comparison with the 1.0 database keeps the items of the following
