@@ -117,7 +117,8 @@ case names are those of ``tests/cases``, and flow runs are recorded in
 
 The plan of ECO 1 (specification section 13) was reviewed in the same way
 before the patch was written. The findings are listed in the following
-table. Run r17 is the ECO's run record in ``runs/``.
+table. Runs r17 and r18 are the ECO's run records in ``runs/``; r18 is
+the release run of 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -140,15 +141,18 @@ table. Run r17 is the ECO's run record in ``runs/``.
        coefficient endpoints is the budget.
      - Whole sign-off runs of ``nlc_asap7_eco1`` and ``nlc_sg13g2_eco1``,
        setup at both slow corners, and the coefficient endpoints' slack
-       before and after in run r17. Run ``limits`` (cases ``coef_first``,
+       before and after in runs r17 and r18. Run ``limits`` (cases ``coef_first``,
        ``coef_exact``, ``coef_third``, ``loop_limits``) on the patched RTL.
    * - E2
      - Rerouting the changed nets and their neighbours cost about 5 ps on
        ASAP7 in run r10, and the 1.0 layout closes at +1.6 ps.
      - High
      - After routing, the ECO is extracted by the sign-off command and
-       repaired and routed once more.
-     - Whole sign-off run of ``nlc_asap7_eco1``, setup WNS at SS (run r17).
+       repaired once more: on IHP by repair and a second route, on ASAP7
+       by threshold swaps that keep every wire (specification section
+       13.3).
+     - Whole sign-off run of ``nlc_asap7_eco1``, setup WNS at SS: +6.95 ps
+       in run r17, +10.4 ps in run r18.
    * - E3
      - Both 1.0 levels end SIGNOFF OPEN on mutants, and their pending rows
        are keyed to the 1.0 configurations, so an ECO configuration would
@@ -157,7 +161,7 @@ table. Run r17 is the ECO's run record in ``runs/``.
      - Release 1.0 is declared first, not signed off. Each ECO
        configuration has pending rows of its own with its figures.
      - Whole sign-off runs of both ECO configurations end SIGNOFF OPEN or
-       PASS (run r17).
+       PASS (runs r17 and r18).
    * - E4
      - The own checks and the hand-off read the 1.0 ECO stage's database by
        a fixed path, so they would judge release 1.0, or an ECO written to
@@ -166,4 +170,5 @@ table. Run r17 is the ECO's run record in ``runs/``.
      - The ECO writes the layout variant ``eco1``. The own checks and the
        hand-off take the variant as a parameter.
      - ``scripts/own_checks.sh LEVEL eco1`` and ``make handoff
-       HANDOFF_VARIANT=eco1``, each seen to fail on a bad input (run r17).
+       HANDOFF_VARIANT=eco1``, each seen to fail on a bad input (runs r17
+       and r18).

@@ -471,29 +471,24 @@ does about them are given in the following table.
 Product     Open item                        Action at the chip
 =========== ================================ ===============================================
 nlc_asap7   Mutant survivors, 6 of 30        As in section 14
-nlc_asap7   Nets rerouted, 1,321 of 1,274    None. A goal of the ECO's own size
-nlc_asap7   Scan checks of the ECO layout    Shift every chain of the 1.1 netlist in the
-                                             chip's scan test before relying on it
+nlc_asap7   Nets rerouted, 1,283 of 1,274    None. A goal of the ECO's own size
 nlc_sg13g2  Mutant survivors, 8 of 30        As in section 14
 nlc_sg13g2  ``ring_capture`` read-back gap   As in section 14. The gap is 0.402 ns (slow)
                                              and 0.166 ns (fast) at release 1.1
 =========== ================================ ===============================================
 
-On ASAP7 the ECO's repair resized 19 scan flip-flops, five of them to
-SDFHx4, which the project's scan checks do not recognize, so neither the
-chain trace nor the scan shift simulation covers chain 0 beyond its 121st
-flip-flop. Every scan input is driven by the same net as at release 1.0.
-The timing models of release 1.1 carry no block derates either. The
+The project's scan checks pass on the 1.1 layouts of both levels (run
+r18). The timing models of release 1.1 carry no block derates either. The
 largest gaps between model and flat sign-off timing that the read-back of
-release 1.1 measured are given in the following table (ps on ASAP7, ns on
-IHP), and the chip keeps them as margin as in section 14. Both modes gave
-the same figures.
+release 1.1 measured in run r18 are given in the following table (ps on
+ASAP7, ns on IHP), and the chip keeps them as margin as in section 14.
+Both modes gave the same figures.
 
 =========== ====== ========== ========== ===================================
 Product     Corner Setup      Hold       Largest gap at
 =========== ====== ========== ========== ===================================
-nlc_asap7   slow   43.3       43.9       ``ring_shift``, ``s_cor_tvalid``
-nlc_asap7   fast   29.8       13.4       ``ring_shift``, ``scan_in[7]``
+nlc_asap7   slow   43.7       44.8       ``ring_shift``, ``s_cor_tvalid``
+nlc_asap7   fast   29.9       13.3       ``ring_shift``, ``scan_in[7]``
 nlc_sg13g2  slow   0.402      0.213      ``ring_capture``, ``s_raw_tdata[5]``
 nlc_sg13g2  fast   0.166      0.061      ``ring_capture``, ``scan_in[7]``
 =========== ====== ========== ========== ===================================

@@ -628,7 +628,7 @@ below the margin of 10 ps, with the extracted parasitics, which keeps every
 wire, so no net is routed again. The flavours of a cell share its outline
 and pins. The resizer cannot make that repair on the routed layout: its
 global routing in incremental mode took the wires off every net of each
-swapped cell (260 nets for 76 swaps), and without global routes it
+swapped cell (236 nets for 76 swaps), and without global routes it
 stopped. Registers, clock gates and clock buffers keep their cells. Repair in
 every round keeps to the flow's dont-use list.
 

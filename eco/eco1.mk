@@ -104,7 +104,7 @@ eco1_vt_round = $(call orfs,$1,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_vt.tcl RU
 # failing paths, which keeps every wire, so nothing is routed again.
 # Repair by the resizer on the routed database cannot do that: its global
 # routing in incremental mode took the wires off every net of each swapped
-# cell (260 nets for 76 swaps), and without global routes it stopped with
+# cell (236 nets for 76 swaps), and without global routes it stopped with
 # signal 11.
 ECO1_VT_nlc_asap7 = 1
 

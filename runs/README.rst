@@ -342,3 +342,13 @@ the first column.
      - 0 (drc, lvs pass)
      - eco1 7,104.7, 666,752
      - eco1 53,443, 47,731 placed
+   * - r18
+     - nlc_asap7, 7 and nlc_sg13g2, 4, base, clean checkout; then eco1
+     - 1.0 rebuilt to the whole sign-off run (as r16); ECO 1 on both levels with the threshold-swap second round on ASAP7, whole sign-off runs (SIGNOFF OPEN on both), hand-off of 1.1
+     - 1.0 as r16; eco1 +10.4 ps, +0.0319 ns
+     - 0
+     - eco1 +8.39 ps, +0.0511 ns
+     - not read
+     - 0 (drc, lvs pass)
+     - eco1 7,105.3, 666,752
+     - eco1 53,455, 47,731 placed

@@ -16,19 +16,19 @@ nlc_asap7,timed_endpoints,19396
 nlc_asap7,wire_length_um,271063
 nlc_asap7_eco1,bench_frames_per_cycle,1
 nlc_asap7_eco1,bench_loop_latency_cycles,8
-nlc_asap7_eco1,cell_area_um2,7104.69
+nlc_asap7_eco1,cell_area_um2,7105.3
 nlc_asap7_eco1,core_area_um2,11434.2
 nlc_asap7_eco1,die_area_um2,11925.9
 nlc_asap7_eco1,excepted_endpoints,816
 nlc_asap7_eco1,exceptions,26
-nlc_asap7_eco1,hold_slack_ns,0.00702
+nlc_asap7_eco1,hold_slack_ns,0.008392
 nlc_asap7_eco1,max_delays_ns,10.943
 nlc_asap7_eco1,period_ns,0.943
-nlc_asap7_eco1,power_mw,24.3742
-nlc_asap7_eco1,setup_slack_ns,0.006951
+nlc_asap7_eco1,power_mw,24.3786
+nlc_asap7_eco1,setup_slack_ns,0.010447
 nlc_asap7_eco1,synth_cells,52292
 nlc_asap7_eco1,timed_endpoints,19396
-nlc_asap7_eco1,wire_length_um,276986
+nlc_asap7_eco1,wire_length_um,276882
 nlc_sg13g2,bench_frames_per_cycle,1
 nlc_sg13g2,bench_loop_latency_cycles,8
 nlc_sg13g2,cell_area_um2,664996

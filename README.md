@@ -23,40 +23,43 @@ scan pins on the west edge.
 
 Release 1.1 of both products (ECO 1, symmetric coefficient saturation) is
 declared on the layouts of release 1.0, and like release 1.0 it is **not
-signed off**: the mutants stay open on both levels, and the IHP hand-off
-read-back misses its tolerance on one port. On ASAP7 the ECO also missed
-its own goal on the nets rerouted, and its repair resized scan flip-flops
-outside the scan cell list, so the project's scan checks fail on that
-layout.
+signed off**: the mutants stay open on both levels, the IHP hand-off
+read-back misses its tolerance on one port, and on ASAP7 the ECO misses
+its own goal on the nets rerouted by 9 nets (1,283 against 1,274).
 
 | Release | Design commit | Frozen RTL | ECO | Release run | Status |
 |---|---|---|---|---|---|
-| 1.0 | d994099 (declared at d1c3d0b) | 366877c | none | r16, repeated in r17 | not signed off: mutants open on both levels, IHP read-back gap |
-| 1.1 | this README's commit (r17 ran 4c4f33f to 527ab7e, see its record) | 366877c with `eco/rtl.patch` | ECO 1 on the 1.0 databases, layout variant `eco1` | r17 | not signed off: mutants open on both levels, IHP read-back gap, and on ASAP7 the nets-rerouted goal and the scan checks |
+| 1.0 | d994099 (declared at d1c3d0b) | 366877c | none | r16, repeated in r17 and r18 | not signed off: mutants open on both levels, IHP read-back gap |
+| 1.1 | 8760cc5 (run r18; the 1.0 invocation started at 8479849) | 366877c with `eco/rtl.patch` | ECO 1 on the 1.0 databases, layout variant `eco1` | r18 | not signed off: mutants open on both levels, IHP read-back gap, ASAP7 nets-rerouted goal |
 
-The release run r17 ran in one session on this machine from a fresh clone
-with `build/` linked to an empty folder: `make -k -j2 signoff` (release
-1.0, 2 h 20 min), then the ECO of both levels with their whole sign-off
-runs (on ASAP7 with a threshold-swap stage added during the run and run by
-hand, as its record says), and then the hand-off of 1.1 with
-`HANDOFF_VARIANT=eco1` for each level. Its verdicts:
+The release run r18 ran in one session on this machine from a fresh clone
+with `build/` linked to an empty folder, as four `make` invocations in
+turn: `make -k -j2 signoff` (release 1.0, 7,505 s), `make -k -j2
+eco1-signoff` (the ECO of both levels with their whole sign-off runs, the
+coefficient-slack reports and the own checks, 3,421 s), `make -k -j2
+handoff HANDOFF_VARIANT=eco1` (153 s) and `make -k -j2 handoff-faults
+HANDOFF_VARIANT=eco1` (23 s). The clone was made at 8479849 and moved to
+8760cc5 by `git pull` during the first invocation; that change touches
+only three files of `eco/`, which the first invocation does not read, and
+every step of the ECO ran 8760cc5 (record, section 1). Its verdicts:
 
 - `nlc_asap7` 1.0: SIGNOFF OPEN, 26 checks passed, only mutants open.
   Own checks PASS. `nlc_sg13g2` 1.0: SIGNOFF OPEN, 27 passed, only
   mutants open. Own checks PASS.
-- `nlc_asap7_eco1`: SIGNOFF OPEN, 26 checks passed; open: mutants (23 of
-  30) and goals (`nets_rerouted` 1,321 against 1,274). Setup +6.95 ps, hold
-  +7.02 ps. Own checks FAIL (scan_shift and the floorplan check's scan
-  item). HANDOFF READBACK PASS, hand-off faults 7 of 7 caught.
+- `nlc_asap7_eco1`: SIGNOFF OPEN, 26 checks passed; open: mutants (24 of
+  30) and goals (`nets_rerouted` 1,283 against 1,274). Setup +10.4 ps,
+  hold +8.39 ps. Own checks PASS (the scan checks that failed in r17
+  pass). HANDOFF READBACK PASS, hand-off faults 7 of 7 caught.
 - `nlc_sg13g2_eco1`: SIGNOFF OPEN, 28 checks passed, only mutants open (22
   of 30). Setup +0.0319 ns, hold +0.0511 ns. Own checks PASS. HANDOFF
   READBACK FAIL on setup at `ring_capture`, as at release 1.0; hand-off
   faults 8 of 8 caught, the run failing only on that known miss.
 
-The 1.0 rebuild in r17 left the 1.0 rows of `runs/signoff.csv` unchanged,
-so every figure of release 1.0 equals r16's. The run times depend on the machine and its
-load. The run record `runs/r17_eco1.rst` has the details, and
-`runs/r16_release_run.rst` those of release 1.0.
+The 1.0 rebuild in r18 left the 1.0 rows of `runs/signoff.csv` unchanged,
+so every figure of release 1.0 equals r16's, and the IHP ECO rows equal
+r17's. The run times depend on the machine and its load. The run record
+`runs/r18_eco1.rst` has the details, `runs/r17_eco1.rst` the development
+of the ECO, and `runs/r16_release_run.rst` release 1.0.
 
 The RTL is frozen at commit 366877c. A later RTL change needs a reason from
 a report, a review or a failing test. The block is flat on each product, so
@@ -79,8 +82,8 @@ release 1.1: the ECO's patches of RTL, model, cases and bench with their
 check on the 1.0 RTL (`eco/`, specification section 13), the netlist
 patch tool, both ECO rounds on both levels, the sign-off configurations
 with `[frozen]` and goals, the own checks and fault runs by layout variant
-(passed on IHP, open on ASAP7 below), the hand-off
-of 1.1 with its read-back, and the ECO's bench and mutants in CI.
+(passed on both levels in run r18), the hand-off of 1.1 with its
+read-back, and the ECO's bench and mutants in CI.
 
 Open, each with its row in `signoff/pending`:
 
@@ -100,17 +103,15 @@ Open, each with its row in `signoff/pending`:
   The key has no colon because the read-back is the project's own
   script.
 
-- `nlc_asap7_eco1:mutants:all`: 24 of 30 caught on the patched RTL at
-  this commit (23 in the release run r17, before the case `coef_third`).
-  The six survivors are of the kinds listed above.
+- `nlc_asap7_eco1:mutants:all`: 24 of 30 caught on the patched RTL (run
+  r18). The six survivors are of the kinds listed above.
 - `nlc_sg13g2_eco1:mutants:all`: 22 of 30 caught, the same eight
   survivors as at release 1.0.
-- `nlc_asap7_eco1:goals:nets_rerouted`: 1,321 nets rerouted against the
-  goal of 1,274. The second round rerouted every net of the first again.
-- `nlc_asap7_eco1_scan`: scan_shift and the floorplan check fail on the
-  ASAP7 ECO layout, because repair resized 19 scan flip-flops, five of them
-  to SDFHx4, outside the scan cell list. The ECO script now applies the
-  flow's dont-use list, which has not been run on ASAP7.
+- `nlc_asap7_eco1:goals:nets_rerouted`: 1,283 nets rerouted against the
+  goal of 1,274 (run r18; 1,321 in r17). All are the first round's: 871
+  nets that it takes the wires off, and about 400 that the detailed router
+  reshapes around them, which the goal's derivation does not count. The
+  second round swaps thresholds and reroutes none.
 
 The IHP read-back gap of release 1.0 stands at release 1.1, at 0.402 ns
 (slow) and 0.166 ns (fast), under the same row.
@@ -120,7 +121,7 @@ each.
 
 ## Targets and results of release 1.1
 
-Both columns come from the release run r17 (section 1 of its record names
+Both columns come from the release run r18 (section 1 of its record names
 the commits that it ran), from the whole sign-off runs of
 `signoff/LEVEL_eco1.toml` on the layout variant `eco1`, and are in
 `runs/signoff.csv` under `nlc_asap7_eco1` and `nlc_sg13g2_eco1`. The
@@ -129,25 +130,25 @@ and the fast corner for hold, as below.
 
 | Target | Specification | nlc_asap7 | nlc_sg13g2 |
 |---|---|---|---|
-| Setup, sign-off extraction | WNS >= 0 | +6.95 ps | +0.0319 ns |
-| Hold, sign-off extraction | WNS >= 0 | +7.02 ps | +0.0511 ns |
-| Setup into the coefficient registers, before and after | budget of section 13.2 | +11.2 to +6.95 ps | +0.223 to +0.032 ns |
+| Setup, sign-off extraction | WNS >= 0 | +10.4 ps | +0.0319 ns |
+| Hold, sign-off extraction | WNS >= 0 | +8.39 ps | +0.0511 ns |
+| Setup into the coefficient registers, 1.0 to 1.1 | budget of section 13.2 | +11.2 to +71.9 ps | +0.223 to +0.092 ns (status register +1.081 to +0.032 ns) |
 | Slew, load, fanout | Liberty and SDC limits | met | met |
 | DRC, LVS, antennas | clean | clean (the kit has no antenna rules) | clean |
 | Static IR drop | 2% / 3% | 0.51% | 0.15% |
 | Power, workload | | 24.4 mW | 79.4 mW |
 | Ports, pins, pin order, outline, clock tree | kept from 1.0 (`[frozen]`) | kept | kept |
-| Cells added | at most 826 / 472 (section 13.4) | 506 | 176 |
-| Nets rerouted | at most 1,274 / 728 (section 13.4) | 1,321 (open) | 551 |
-| Mutants (open) | 26 of 30 | 23 in r17, 24 at this commit | 22 |
-| Own checks on `eco1` | pass | fail (scan checks, open) | pass |
+| Cells added | at most 826 / 472 (section 13.4) | 518 | 176 |
+| Nets rerouted | at most 1,274 / 728 (section 13.4) | 1,283 (open) | 551 |
+| Mutants (open) | 26 of 30 | 24 | 22 |
+| Own checks on `eco1` | pass | pass | pass |
 | Hand-off read-back (open on IHP) | within the stated tolerance | pass | fails on `ring_capture` setup, 0.402 against 0.400 ns (slow), 0.166 against 0.158 ns (fast), as at release 1.0 |
 
 ## Targets and results of release 1.0
 
 Both columns come from the release run r16 at commit d994099, whose
-figures equal those of r14 at commit 9771b3c, r15 and the 1.0 rebuild of
-r17, and are in `runs/signoff.csv`. The Source column names the run whose record holds the
+figures equal those of r14 at commit 9771b3c, r15 and the 1.0 rebuilds of
+r17 and r18, and are in `runs/signoff.csv`. The Source column names the run whose record holds the
 details. Timing is at the slow corner for setup and the fast corner for
 hold, with scan flip-flops, clock gates, 5% derates and the specified
 uncertainty; every mode and corner is in the run record.
