@@ -223,9 +223,13 @@ specification section 13.4 counts the first kind only.
 - The release run was not one checkout of one commit: the clone moved from
   8479849 to 8760cc5 during the 1.0 invocation (section 1). No step of the
   ECO ran 8479849.
-- The goal on ``nets_rerouted`` is missed by 9 nets on ASAP7. No first
-  round that keeps the detailed router from reshaping neighbouring nets
-  was tried.
+- The goal on ``nets_rerouted`` is missed by 9 nets on ASAP7. One first
+  round that holds the other nets was tried after the release run: every
+  routed net outside the round's list was given the wire type FIXED
+  (``setWireType``) for detailed routing. The router left 2,970, 636,
+  560, 72, 13, 1, 1 and 0 violations after its iterations, as without the
+  mark, and the exported routing equalled that of the unmarked round net
+  for net, so the router does not read the mark. Nothing else was tried.
 - The threshold swaps of the second round were not limited to the ECO's
   cone; they reach every path below 10 ps, and leakage was not compared
   apart from the sign-off power figure (24.374 to 24.379 mW).
