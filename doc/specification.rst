@@ -614,18 +614,9 @@ routed globally afresh, because the routes that global routing takes over
 from the 1.0 database miss pins on some nets and repair stops on them. These
 nets are estimated from global routing, every other net keeps its sign-off
 parasitics and is held for the repair, and timing is repaired by sizing and
-buffering. The changed nets are then routed in detail. On ASAP7 every other
-routed net is held while they are: its wire is set aside and its shapes
-stand as fixed special wires, so that the router routes around them. Left
-free, the router reshaped about 400 untouched nets around the changed ones
-(run r18) while it cleared the violations of its first pass. Where a held
-net blocks a changed one, the router ends after 12 iterations with
-violations left; the held nets that they name are released, with their own
-wires and guides, and the changed nets are routed again with those free
-to move, at most three times, after which every net is released. The
-sign-off command extracts that layout, and it is repaired once more with
-those parasitics, because rerouting the changed nets has cost about 5 ps on
-ASAP7 before. The
+buffering. The changed nets are then routed in detail. The sign-off command
+extracts that layout, and it is repaired once more with those parasitics,
+because rerouting the changed nets has cost about 5 ps on ASAP7 before. The
 two rounds are variants ``eco1_patch`` and ``eco1``.
 
 On IHP the second round is the same script: it takes the wires off every

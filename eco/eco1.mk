@@ -86,13 +86,7 @@ eco1_round = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NA
 	ECO1_SCRIPTS=$(CURDIR)/eco ECO_ODB=$3 ECO_OUT=$(call eco1_results_of,$1,$2)/6_1_fill.odb ECO_PATCH=$4 \
 	ECO_COEFFICIENT_PINS="$(ECO1_COEFFICIENT_PINS)" \
 	ECO_SPEF_SLOW=$5/$(spef_slow_$1).spef ECO_SPEF_FAST=$5/$(spef_fast_$1).spef \
-	ECO_SETUP_MARGIN=$6 ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$1)" ECO_REPAIR_NETS=$7 \
-	ECO1_HOLD_WIRES=$(ECO1_HOLD_WIRES_$1) ECO1_HOLD_ITERATIONS=$(ECO1_HOLD_ITERATIONS) \
-	$(if $(ECO1_HOLD_WIRES_$1),&& $(call eco1_route2,$1,$2))
-
-# The free route after a held one, in a session of its own: level, variant
-eco1_route2 = $(call orfs,$1,$2) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route2.tcl RUN_LOG_NAME_STEM=eco1_route2 \
-	ECO1_SCRIPTS=$(CURDIR)/eco ECO_OUT=$(call eco1_results_of,$1,$2)/6_1_fill.odb
+	ECO_SETUP_MARGIN=$6 ECO_SETUP_ARGS="$(ECO_SETUP_ARGS_$1)" ECO_REPAIR_NETS=$7
 
 # Threshold swaps of eco/eco1_vt.tcl: level, start, parasitics and margin,
 # written to variant eco1
@@ -113,22 +107,6 @@ eco1_vt_round = $(call orfs,$1,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_vt.tcl RU
 # cell (236 nets for 76 swaps), and without global routes it stopped with
 # signal 11.
 ECO1_VT_nlc_asap7 = 1
-
-# Routing of the first round on ASAP7 holds every wire that the round did
-# not take off (eco/eco1_route.tcl). The detailed router otherwise reshaped
-# about 400 untouched nets around the changed ones (run r18), and so missed
-# the goal on nets rerouted. A held net cannot give way, so the held route
-# stops after ECO1_HOLD_ITERATIONS, and a free route in a new session
-# (eco/eco1_route2.tcl) clears the violations left, moving what it must.
-ECO1_HOLD_WIRES_nlc_asap7 = 1
-ECO1_HOLD_ITERATIONS      = 12
-
-# The first round alone, to rework it from the 1.0 database
-.PHONY: $(addsuffix -eco1-round1,$(LEVELS))
-$(addsuffix -eco1-round1,$(LEVELS)): %-eco1-round1: %-eco1-patch
-	mkdir -p $(call eco1_results_of,$*,eco1_patch)
-	+$(call eco1_round,$*,eco1_patch,$(call eco_results_of,$*)/6_final.odb,$(call eco1_patch_of,$*),$\
-		$(CURDIR)/build/signoff/$*/parasitics,$(ECO1_MARGIN_$*))
 
 .PHONY: $(addsuffix -eco1,$(LEVELS))
 $(addsuffix -eco1,$(LEVELS)): %-eco1: %-eco1-patch

@@ -428,20 +428,51 @@ close $handle
 
 log_cmd global_route -end_incremental
 
-# The database before detailed routing is kept, so that routing can be
-# run again from it. Where the level asks for it (ECO1_HOLD_WIRES), the
-# other wires are held (eco1_route.tcl): their patches are read from a DEF
-# of this database, and after the held route the database is written for
-# the free route of eco1_route2.tcl, which fills and writes the round.
-log_cmd write_db $::env(RESULTS_DIR)/eco1_preroute.odb
-source $::env(ECO1_SCRIPTS)/eco1_route.tcl
-if {[env_var_equals ECO1_HOLD_WIRES 1]} {
-  log_cmd write_def $::env(RESULTS_DIR)/eco1_preroute.def
-  puts [exec python3 $::env(ECO1_SCRIPTS)/def_patches.py --def $::env(RESULTS_DIR)/eco1_preroute.def \
-    --out $::env(RESULTS_DIR)/eco1_preroute_patches.txt]
-  route_held
-  log_cmd write_db $::env(RESULTS_DIR)/eco1_held.odb
-} else {
-  route_free
-  write_round
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1]
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+
+# A pin that loses its access point stops the router (DRT-1231). Its net
+# is cleared and the route repeated, at most five times.
+proc clear_pin_net {messages} {
+  set pins [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $messages]
+  if {[llength $pins] == 0} {
+    error "ECO 1: routing stopped at DRT-1231, and no pin was named"
+  }
+  foreach {line inst_name term_name} $pins {
+    set net [[eco_iterm $inst_name $term_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "ECO 1: routing stopped at $inst_name/$term_name, net [$net getName] cleared"
+  }
 }
+
+proc route_once {} {
+  log_cmd detailed_route {*}$::route_args
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_messages route_once} message]} {
+    break
+  }
+  if {![string match "*DRT-1231*" $message] || $attempt > 5} {
+    error $message
+  }
+  clear_pin_net $route_messages
+}
+
+if {[check_antennas]} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
+
+# ==============================================================================
+# Fill and write
+# ==============================================================================
+
+log_cmd filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+log_cmd write_db $::env(ECO_OUT)
