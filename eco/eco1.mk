@@ -108,6 +108,13 @@ eco1_vt_round = $(call orfs,$1,eco1) run RUN_SCRIPT=$(CURDIR)/eco/eco1_vt.tcl RU
 # signal 11.
 ECO1_VT_nlc_asap7 = 1
 
+# The first round alone, to rework it from the 1.0 database
+.PHONY: $(addsuffix -eco1-round1,$(LEVELS))
+$(addsuffix -eco1-round1,$(LEVELS)): %-eco1-round1: %-eco1-patch
+	mkdir -p $(call eco1_results_of,$*,eco1_patch)
+	+$(call eco1_round,$*,eco1_patch,$(call eco_results_of,$*)/6_final.odb,$(call eco1_patch_of,$*),$\
+		$(CURDIR)/build/signoff/$*/parasitics,$(ECO1_MARGIN_$*))
+
 .PHONY: $(addsuffix -eco1,$(LEVELS))
 $(addsuffix -eco1,$(LEVELS)): %-eco1: %-eco1-patch
 	mkdir -p $(call eco1_results_of,$*,eco1_patch) $(call eco1_results_of,$*,eco1)

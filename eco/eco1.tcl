@@ -101,14 +101,43 @@ foreach net [$block getNets] {
   }
 }
 
-# Nets whose pins changed, or that reach a new, resized or moved cell
+# A cell swapped to another threshold flavour in place keeps its outline
+# and the shapes of every pin, so the wires of its nets still reach them
+# and stay. The footprints are compared, not assumed.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+
+proc same_footprint {old_name new_master} {
+  set old_master [[ord::get_db] findMaster $old_name]
+  if {$old_master eq "NULL"} {
+    return 0
+  }
+  expr {[$old_master getWidth] == [$new_master getWidth]
+    && [$old_master getHeight] == [$new_master getHeight]
+    && [pin_shapes $old_master] eq [pin_shapes $new_master]}
+}
+
+# Nets whose pins changed, or that reach a new, moved or resized cell, but
+# for a cell swapped in place to a master of the same footprint
 proc changed_nets {} {
   set changed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $::cell_before $name]} {
       lassign [dict get $::cell_before $name] master location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      if {$location eq [$inst getLocation]
+          && ($master eq [[$inst getMaster] getName] || [same_footprint $master [$inst getMaster]])} {
         continue
       }
     }
