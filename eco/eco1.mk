@@ -186,3 +186,5 @@ $(addsuffix -eco1-picture,$(LEVELS)): %-eco1-picture:
 		PICTURE_OUT=runs/$(ECO1_RUN)_$*_eco1.png PICTURE_WIDTH=900 \
 		xvfb-run -a openroad -no_splash -gui eco/eco1_picture.tcl
 	convert runs/$(ECO1_RUN)_$*_eco1.png -colors 64 -strip runs/$(ECO1_RUN)_$*_eco1.png
+
+include eco/held_route/held_route.mk

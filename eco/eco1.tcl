@@ -101,43 +101,14 @@ foreach net [$block getNets] {
   }
 }
 
-# A cell swapped to another threshold flavour in place keeps its outline
-# and the shapes of every pin, so the wires of its nets still reach them
-# and stay. The footprints are compared, not assumed.
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  lsort $shapes
-}
-
-proc same_footprint {old_name new_master} {
-  set old_master [[ord::get_db] findMaster $old_name]
-  if {$old_master eq "NULL"} {
-    return 0
-  }
-  expr {[$old_master getWidth] == [$new_master getWidth]
-    && [$old_master getHeight] == [$new_master getHeight]
-    && [pin_shapes $old_master] eq [pin_shapes $new_master]}
-}
-
-# Nets whose pins changed, or that reach a new, moved or resized cell, but
-# for a cell swapped in place to a master of the same footprint
+# Nets whose pins changed, or that reach a new, resized or moved cell
 proc changed_nets {} {
   set changed [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $::cell_before $name]} {
       lassign [dict get $::cell_before $name] master location
-      if {$location eq [$inst getLocation]
-          && ($master eq [[$inst getMaster] getName] || [same_footprint $master [$inst getMaster]])} {
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
         continue
       }
     }
@@ -456,6 +427,10 @@ puts $handle [join [dict keys $touched] "\n"]
 close $handle
 
 log_cmd global_route -end_incremental
+
+# Kept so that detailed routing can be reworked from here
+# (eco/held_route/held_route.mk)
+log_cmd write_db $::env(RESULTS_DIR)/eco1_preroute.odb
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt -verbose 1]
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
