@@ -352,3 +352,13 @@ the first column.
      - 0 (drc, lvs pass)
      - eco1 7,105.3, 666,752
      - eco1 53,455, 47,731 placed
+   * - r19
+     - nlc_asap7, 7, eco1_held (development, no release)
+     - first round of ECO 1 routed with every untouched wire held but for 87 blockers; frozen and routing checks only (routing FAIL, 138 corner-spacing violations)
+     -
+     -
+     -
+     - not read
+     - 138 (sign-off routing check)
+     - not read
+     - not read

@@ -5,9 +5,8 @@
 #
 # Not part of make eco1 or of any release. Starts from the database that the
 # first round keeps before detailed routing (make LEVEL-eco1-round1) and
-# writes variant eco1_held (held route) and eco1_held_clean (a free route of
-# it), each judged by the sign-off command's frozen and routing checks. Run
-# r19 records what it gave.
+# writes variant eco1_held, which the sign-off command's frozen and routing
+# checks judge. Run r19 records what it gave.
 
 HELD_DIR = $(CURDIR)/eco/held_route
 
@@ -19,13 +18,8 @@ held_step = $(call orfs,$1,eco1_held) run RUN_SCRIPT=$(HELD_DIR)/run_step.tcl RU
 
 .PHONY: $(addsuffix -eco1-held-route,$(LEVELS))
 $(addsuffix -eco1-held-route,$(LEVELS)): %-eco1-held-route:
-	mkdir -p $(call eco1_results_of,$*,eco1_held) $(call eco1_results_of,$*,eco1_held_clean)
+	mkdir -p $(call eco1_results_of,$*,eco1_held)
 	+$(call held_step,$*,learn)
 	+$(call held_step,$*,route)
-	-$(SIGNOFF) run signoff/$*_eco1.toml --only frozen,routing -D variant=eco1_held -D stage=6_1_fill \
+	$(SIGNOFF) run signoff/$*_eco1.toml --only frozen,routing -D variant=eco1_held -D stage=6_1_fill \
 		-j $(SIGNOFF_JOBS) --out build/signoff-held/$*_eco1_held
-	+$(call orfs,$*,eco1_held_clean) run RUN_SCRIPT=$(HELD_DIR)/cleanup_route.tcl RUN_LOG_NAME_STEM=held_cleanup \
-		HELD_IN=$(call eco1_results_of,$*,eco1_held)/6_1_fill.odb \
-		ECO_OUT=$(call eco1_results_of,$*,eco1_held_clean)/6_1_fill.odb
-	-$(SIGNOFF) run signoff/$*_eco1.toml --only frozen,routing -D variant=eco1_held_clean -D stage=6_1_fill \
-		-j $(SIGNOFF_JOBS) --out build/signoff-held/$*_eco1_held_clean

@@ -55,6 +55,11 @@ every step of the ECO ran 8760cc5 (record, section 1). Its verdicts:
   READBACK FAIL on setup at `ring_capture`, as at release 1.0; hand-off
   faults 8 of 8 caught, the run failing only on that known miss.
 
+Since r18 the ECO scripts of main differ from 8760cc5 only in that the
+first round also writes its database before detailed routing
+(`eco1_preroute.odb`), and in the development target of run r19, which
+`make eco1` does not run; no release run has been made of them.
+
 The 1.0 rebuild in r18 left the 1.0 rows of `runs/signoff.csv` unchanged,
 so every figure of release 1.0 equals r16's, and the IHP ECO rows equal
 r17's. The run times depend on the machine and its load. The run record
@@ -111,7 +116,12 @@ Open, each with its row in `signoff/pending`:
   goal of 1,274 (run r18; 1,321 in r17). All are the first round's: 871
   nets that it takes the wires off, and about 400 that the detailed router
   reshapes around them, which the goal's derivation does not count. The
-  second round swaps thresholds and reroutes none.
+  second round swaps thresholds and reroutes none. In development (run
+  r19) a route that holds every untouched wire as a special wire, but for
+  87 blockers, reached 987 nets with no violation left to the router, and
+  broke corner spacing on 138 places that the router does not check
+  against special wires; it is a development target
+  (`make nlc_asap7-eco1-held-route`), not part of `make eco1`.
 
 The IHP read-back gap of release 1.0 stands at release 1.1, at 0.402 ns
 (slow) and 0.166 ns (fast), under the same row.
