@@ -205,9 +205,9 @@ from bit 0 upward, then those of the one before it. A write shifts the
 whole chain and then asserts ``ring_update`` once, which loads every
 instance. The commands are sampled on the rising edge of ``ring_clk``
 (Megrez-NLC Nonlinearity Estimator, section 6.1), with capture winning
-over shift. The readback is defined only once the handshake that follows a
-coefficient update has ended, which takes about 10 ring cycles (section 7
-there).
+over shift. A capture returns the new snapshot from the copy edge of the
+handshake that follows a coefficient update, within about 10 ring cycles of
+the update (section 7 there).
 
 At the chain, the commands and ``ring_sdi`` have half a ring period before
 the mean ring clock arrival and no hold margin beyond zero, and
@@ -231,8 +231,12 @@ rst_n       8 clk + 4 ring_clk        47.5 ns        125.7 ns
 ring_rst_n  4 ring_clk + 4 clk        43.8 ns        102.8 ns
 =========== ========================= ============== ==============
 
-After a core reset the coefficient port shows zero with the strobe low, and
-the first two accumulations run on the default configuration.
+After a core reset the coefficient port shows zero with the strobe low from
+the third ``clk`` edge at which ``rst_n`` is sampled low, and the first two
+accumulations run on the default configuration. What the port shows before
+that edge, and why a corrector must not take the strobe while ``rst_n`` is
+low, is given in section 8 of the specification (Megrez-NLC Nonlinearity
+Estimator).
 
 8 Scan
 ======

@@ -95,9 +95,10 @@ capture shift update Ring register after the edge            Configuration after
 ----------
 
 The field layout is given in section 6.2 of the specification. The read
-fields return the snapshot of the last completed handshake. The sequence
-field identifies that snapshot: it is the number of updates since the core
-left reset, modulo 256, counting the update that made the snapshot.
+fields return the snapshot that the ring side copied at step 2 of the latest
+handshake (section 3). The sequence field identifies that snapshot: it is
+the number of updates since the core left reset, modulo 256, counting the
+update that made the snapshot.
 
 3 Handshake outcomes
 ====================
@@ -106,16 +107,16 @@ The readback register and the hold register are written only at the ring
 side's copy edge. The outcomes where two requests meet on these registers
 are given in the following table.
 
-============================================ ======================================================
-Requests that meet                           Outcome
-============================================ ======================================================
-Capture at the copy edge                     Ring register gets the readback from before the copy
-Update at the copy edge                      Hold gets the configuration from before the update
-Capture after the copy edge                  Ring register gets the new readback
-Coefficient update during a handshake        No snapshot is loaded, the readback stays older
-Ring clock stopped                           No handshake completes, readback and pending
-                                             configuration stay as they are, updates go on
-============================================ ======================================================
+============================================== ======================================================
+Requests that meet                             Outcome
+============================================== ======================================================
+Capture at the copy edge                       Ring register gets the readback from before the copy
+Update at the copy edge                        Hold gets the configuration from before the update
+Capture after the copy edge                    Ring register gets the new readback
+Snapshot load of an update during a handshake  No snapshot is loaded, the readback stays older
+Ring clock stopped                             No handshake completes, readback and pending
+                                               configuration stay as they are, updates go on
+============================================== ======================================================
 
 4 Configuration outcomes
 ========================

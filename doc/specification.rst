@@ -161,13 +161,15 @@ of exactly zero therefore contributes nothing to its correlator.
 Each frame that is accumulated gives correlator k the product
 ``x(k) = s(k) * e``, which is e, -e or 0. The first frame of an accumulation
 loads ``acc(k) = x(k)``. Every later frame sets
-``acc(k) = sat_32(acc(k) + x(k))``. Since ``|e| <= 2^16`` and an accumulation
-holds at most 2^14 frames, a sum stays within 2^30 and the saturation is a
+``acc(k) = sat_32(acc(k) + x(k))``. Since ``|e| <= 2^16`` and an
+accumulation holds at most 2^14 frames, a sum lies within -2^30 to +2^30,
+and both ends are reached with ``e = +2^16``. The saturation is therefore a
 guard that in-range operation never reaches. The testbench case
-``full_scale`` drives a sum to +2^30 and to -1,073,709,056, the two ends of
-the legal range. Every correlator updates its 32-bit sum in
-every cycle in which a frame is accumulated, so the block takes one frame per
-cycle.
+``full_scale`` reaches both ends in one accumulation with ``e = +2^16``, the
+second-order sums at -2^30 and the third-order sums at +2^30, and in the
+next, with ``e = -65,534``, the sums +1,073,709,056 and -1,073,709,056.
+Every correlator updates its 32-bit sum in every cycle in which a frame is
+accumulated, so the block takes one frame per cycle.
 
 3.4 Band power
 --------------
@@ -347,9 +349,9 @@ Capture loads the write fields with the configuration as it is stored, so an
 out-of-range m reads back clamped. Status bit 0 follows the correlators'
 saturation, which in-range operation never reaches (section 3.3). The
 snapshot is loaded after the closing band power is ready, a few cycles
-after the strobe. Its exact cycle is not specified, and the readback is
-defined only once the handshake has ended. The status bits are listed in the
-following table.
+after the strobe. Its exact cycle is not specified, and the readback
+register takes the whole new snapshot at the copy edge of step 2 in
+section 7. The status bits are listed in the following table.
 
 ==== ====================================================================
 Bit  Meaning in the snapshot
@@ -382,10 +384,10 @@ synchronizer.
 4. The ring side, seeing req low, drops ack. The core, seeing ack low, ends
    the handshake.
 
-An update that comes while a handshake is in progress loads no snapshot, so
-the readback is then older, which the sequence field shows. The snapshot
-register changes only while the handshake is idle and the hold register only
-at step 2, so neither is reset. A slow or stopped ring clock only leaves the
+An update whose snapshot load finds a handshake in progress loads no
+snapshot, so the readback is then older, which the sequence field shows.
+The snapshot register changes only while the handshake is idle and the hold
+register only at step 2, so neither is reset. A slow or stopped ring clock only leaves the
 readback older and the pending configuration unchanged. At nominal clocks a
 handshake takes about 10 ring cycles (95 ns on ASAP7, 200 ns on IHP), well
 inside the shortest accumulation of 256 cycles.
@@ -410,10 +412,13 @@ is active, so the reset reaches every register.
 A core reset clears the valid history, the frame count, the correlator and
 power control, the coefficients, the configurations (to the defaults) and
 the core side of the handshake. The coefficient port shows zero with the
-strobe low, and frames are ignored until the history refills. A ring reset
-clears the ring register, the configuration, the readback register and the
-ring side of the handshake. The core then receives the default configuration
-at its next handshake.
+strobe low from the third ``clk`` edge at which ``rst_n`` is sampled low.
+Before that edge the port still shows the running logic, and after power-up
+it is unknown, so a corrector must not take ``m_coef_tvalid`` while
+``rst_n`` is low. Frames are ignored until the history refills. A ring
+reset clears the ring register, the configuration, the readback register and
+the ring side of the handshake. The core then receives the default
+configuration at its next handshake.
 
 The minimum reset lengths are given in the following table. Both clocks must
 run during either reset. A shorter reset has no defined outcome.

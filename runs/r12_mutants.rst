@@ -91,9 +91,11 @@ The error word is ``e = y >>> 7`` of the corrected filter. With 16-bit
 samples and 6-bit taps the filter sum lies between 8 x 32 x (-32767) and
 8 x (-32) x (-32768), so e lies between -65,534 and +65,536. An
 accumulation is exactly 2^m frames with m clamped to 14, and its first
-frame loads the sum, so every legal sum lies between -1,073,709,056 and
-+2^30 = 1,073,741,824. Both limits are reached, the upper one by the new
-case ``full_scale``.
+frame loads the sum, so every legal sum lies between -2^30 and
++2^30 = 1,073,741,824, since x = s x e is -e for a negative filtered term.
+Both limits are reached with e = +65,536, by the new case ``full_scale``
+(section 5): -2^30 by its second-order sums and +2^30 by its third-order
+ones.
 
 3.2 Correlator saturation
 -------------------------
